@@ -1,0 +1,342 @@
+=====================================
+Flamingo-DPD Interface Specification
+=====================================
+
+1 Ports
+=======
+
+Flamingo-DPD takes a 32-bit complex sample stream and returns the predistorted
+stream, records it together with two observation lanes, and is controlled over
+a request and acknowledge register port. The stream ports run on the core clock,
+which is ``clk_a`` in mode A and ``clk_b`` in mode B. The observation lanes run
+on ``obs_clk`` and the register port on ``cfg_clk``. The clocks, modes and port
+timing budgets are given in the Flamingo-DPD Specification, sections 5 and 9.1.
+Table 1 lists every port. Complex words carry I in the low half and Q in the
+high half, two's complement.
+
+.. table:: Table 1. Ports
+
+   ================= === ===== =========== ================================================================
+   Port              Dir Width Clock       Description
+   ================= === ===== =========== ================================================================
+   ``clk_a``         in  1                 122.88 MHz, core clock in mode A
+   ``clk_b``         in  1                 61.44 MHz, core clock in mode B, ``clk_a`` divided by two with
+                                           rising edges aligned
+   ``obs_clk``       in  1                 30.72 MHz in mode A, 15.36 MHz in mode B, asynchronous
+   ``cfg_clk``       in  1                 20 MHz, asynchronous
+   ``scan_clk``      in  1                 25 MHz, scan shift only
+   ``rst_core_n``    in  1     async       core reset, active low
+   ``rst_obs_n``     in  1     async       observation reset, active low
+   ``rst_cfg_n``     in  1     async       register-port reset, active low
+   ``test_mode``     in  1     static      1 in scan test, 0 in operation
+   ``scan_en``       in  1     static      1 during scan shift
+   ``scan_in``       in  8     scan_clk    scan chain inputs
+   ``scan_out``      out 8     scan_clk    scan chain outputs
+   ``s_axis_tdata``  in  32    core        input sample, I [15:0], Q [31:16], 16-bit each
+   ``s_axis_tvalid`` in  1     core        input sample valid
+   ``s_axis_tready`` out 1     core        input ready, registered
+   ``m_axis_tdata``  out 32    core        output sample, I [15:0], Q [31:16], registered
+   ``m_axis_tvalid`` out 1     core        output sample valid, registered
+   ``m_axis_tready`` in  1     core        output ready
+   ``obs_valid``     in  1     obs_clk     qualifies both lanes
+   ``obs_lane0``     in  24    obs_clk     even feedback samples, I [11:0], Q [23:12], 12-bit each
+   ``obs_lane1``     in  24    obs_clk     odd feedback samples, same format
+   ``cfg_req``       in  1     cfg_clk     access request, held until ``cfg_ack``
+   ``cfg_write``     in  1     cfg_clk     1 for a write, stable while ``cfg_req`` is high
+   ``cfg_addr``      in  12    cfg_clk     word address, stable while ``cfg_req`` is high
+   ``cfg_wdata``     in  32    cfg_clk     write data, stable while ``cfg_req`` is high
+   ``cfg_ack``       out 1     cfg_clk     access done, high for exactly one cycle, registered
+   ``cfg_rdata``     out 32    cfg_clk     read data in the ``cfg_ack`` cycle of a read, 0 otherwise,
+                                           registered
+   ``cfg_irq``       out 1     cfg_clk     interrupt, level, registered
+   ================= === ===== =========== ================================================================
+
+2 Register port
+===============
+
+The host starts an access by raising ``cfg_req`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` valid, and it keeps all four stable until it
+samples ``cfg_ack`` high. ``cfg_ack`` is high for one ``cfg_clk`` cycle. For a
+read, ``cfg_rdata`` carries the data in that cycle and is 0 in every other
+cycle. The host lowers ``cfg_req`` in the cycle after it sees ``cfg_ack`` and
+keeps it low for at least one cycle before the next access, so accesses never
+overlap and complete in the order issued.
+
+An access takes a few ``cfg_clk`` cycles, because the request and the
+acknowledge each pass a three-stage synchronizer. It takes longer where section
+7 says that it waits.
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+Table 2 gives the register map in word addresses. Bits not listed read 0 and
+ignore writes. Addresses 0x000 to 0x3FF that are not listed read 0 and ignore
+writes. ``RATE`` is reset by the resets named in section 3.3, and every other
+register by ``rst_core_n``.
+
+.. table:: Table 2. Register map
+
+   ============= ================== ======= ================== ===================================================
+   Address       Name               Access  Reset              Fields
+   ============= ================== ======= ================== ===================================================
+   0x000         ``ID``             RO      0x4450441N         [31:8] 0x445044, [7:4] version 1,
+                                                               [3:0] ``NUM_TERMS`` (N)
+   0x001         ``CTRL``           RW      0                  [0] ``STREAM_EN``
+   0x002         ``RATE``           mixed   0                  [0] ``RATE_SEL`` RW, [1] ``RATE_REFUSED`` W1C,
+                                                               [2] ``ACTIVE_B`` RO
+   0x003         ``COMMAND``        WO      0                  [0] ``SWAP``, [1] ``CAPTURE``, [2] ``REDUCE``
+   0x004         ``STATUS``         mixed   0x01               Table 3
+   0x005         ``IRQ_EN``         RW      0                  [2] ``CAP_DONE``, [3] ``CAP_ERROR``,
+                                                               [5] ``RED_DONE``, [6] ``CMD_REFUSED``
+   0x006         ``TERMS``          RW      min(6, NUM_TERMS)  [3:0] number of active terms
+   0x007         ``DELAY``          RW      0                  [3:0] ``DELAY0``, [11:8] ``DELAY1``
+   0x008         ``LAG``            RO      0                  [6:0] peak lag of the last reduction
+   0x009         ``CYCLES``         RO      0                  [31:0] core cycles of the last reduction
+   0x010 + t     ``COEF_SHADOW[t]`` RW      0x400 for t = 0,   [11:0] real part, [27:16] imaginary part
+                                            else 0
+   0x020 + t     ``COEF_ACTIVE[t]`` RO      0x400 for t = 0,   same format
+                                            else 0
+   0x400-0x7FF   banks              RO                         section 3.5
+   0x800-0xFFF   records            RW                         section 3.5
+   ============= ================== ======= ================== ===================================================
+
+A write of ``TERMS`` is clamped to the range 1 to ``NUM_TERMS``, so a written 0
+reads back as 1. ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for
+t < ``NUM_TERMS``, and their addresses up to t = 7 otherwise read 0 and ignore
+writes. Coefficients are 12-bit signed in Q2.10, so 0x400 is 1.0. ``LAG`` and
+``CYCLES`` hold their values from the end of one reduction to the end of the
+next, and their values while ``RED_BUSY`` is 1 are not specified.
+
+3.2 Status and interrupt
+------------------------
+
+Table 3 lists the ``STATUS`` bits. A W1C bit is cleared by writing 1 to it.
+When the event that sets a flag and a write that clears it meet in one cycle,
+the flag stays set.
+
+.. table:: Table 3. STATUS
+
+   === ================ ====== ========================================================================
+   Bit Name             Access Meaning
+   === ================ ====== ========================================================================
+   0   ``ACT_IDLE``     RO     actuator pipeline and output FIFO empty and ``m_axis_tvalid`` low
+   1   ``CAP_BUSY``     RO     capture running, from the cycle after its command to its end
+   2   ``CAP_DONE``     W1C    a capture ended with both records full
+   3   ``CAP_ERROR``    W1C    a capture ended with an error, section 5.1
+   4   ``RED_BUSY``     RO     reduction running, from the cycle after its command to its end
+   5   ``RED_DONE``     W1C    a reduction ended
+   6   ``CMD_REFUSED``  W1C    a CAPTURE or REDUCE command was refused
+   7   ``SWAP_PENDING`` RO     a SWAP command waits for its copy
+   === ================ ====== ========================================================================
+
+``cfg_irq`` is high while any of ``CAP_DONE``, ``CAP_ERROR``, ``RED_DONE`` and
+``CMD_REFUSED`` is set together with its ``IRQ_EN`` bit. It is synchronized to
+``cfg_clk``, so it rises a few cycles after the flag is set. After a write that
+clears the last enabled flag, or its enable bit, it is low no later than the
+``cfg_ack`` of the next access.
+
+3.3 Rate
+--------
+
+``RATE_SEL`` selects the core clock, 0 for ``clk_a`` and 1 for ``clk_b``. A
+write that changes ``RATE_SEL`` is accepted only while ``STREAM_EN`` is 0 and
+``ACT_IDLE`` is 1. Otherwise the write leaves ``RATE_SEL`` unchanged and sets
+``RATE_REFUSED``. A write that leaves ``RATE_SEL`` at its value is never
+refused, so ``RATE_REFUSED`` can be cleared while streaming. The check sees
+the effect of every access completed before the write. The switch completes
+within 4 cycles of the slower clock, and the core has no clock edge during it.
+``ACTIVE_B`` is 1 while the switch passes ``clk_b``. It follows a switch after
+the switch time and a few ``cfg_clk`` cycles of synchronization.
+
+``RATE_SEL`` is cleared by ``rst_core_n`` only, so the core runs on ``clk_a``
+after a core reset, and ``rst_cfg_n`` alone never changes the rate.
+``RATE_REFUSED`` is cleared by ``rst_cfg_n``.
+
+3.4 Commands and coefficients
+-----------------------------
+
+A write to ``COMMAND`` issues every command whose bit is 1, in the order SWAP,
+CAPTURE, REDUCE. ``COMMAND`` reads 0.
+
+SWAP copies the shadow coefficients and the value of ``TERMS`` to the active
+set, which the actuator uses. ``SWAP_PENDING`` is 1 until the copy is made. The
+copy falls between two samples, so every output is computed entirely with one
+set. Writes of ``COEF_SHADOW`` and ``TERMS`` change nothing on ``m_axis`` until
+the next SWAP. A reduction uses ``TERMS`` directly, as section 5.2 states.
+
+CAPTURE starts a capture (section 5.1) and REDUCE a reduction (section 5.2).
+Either is refused while ``CAP_BUSY`` or ``RED_BUSY`` is 1. A refused command
+sets ``CMD_REFUSED`` and changes nothing else.
+
+3.5 Banks and records
+---------------------
+
+Table 4 gives the two memory windows. Reset does not clear them.
+
+.. table:: Table 4. Memory windows
+
+   =========== ====== ===================================== ============ ==============================
+   Window      Access Select                                Word address Contents
+   =========== ====== ===================================== ============ ==============================
+   0x400-0x7FF RO     [9:8]: 0 ``re0``, 1 ``im0``,          [7:0]        bank entry, 32-bit
+                      2 ``re1``, 3 ``im1``
+   0x800-0xFFF RW     [10:9]: 0 ``fb0``, 1 ``fb1``,         [8:0]        record word
+                      2 ``act0``, 3 ``act1``
+   =========== ====== ===================================== ============ ==============================
+
+A bank write is acknowledged and ignored. A record write stores the whole word,
+and a record read returns it. The record and bank formats are given in the
+Specification, sections 3.3 and 3.6 to 3.8.
+
+4 Stream
+========
+
+The stream ports follow AXI4-Stream. A sample moves in each cycle in which
+``tvalid`` and ``tready`` are both high. Once ``m_axis_tvalid`` is high, it
+stays high and ``m_axis_tdata`` stays stable until the sample is taken.
+Each output sample is the input sample predistorted as the Specification,
+section 3.2, states, and samples leave in the order they entered.
+
+``s_axis_tready`` is high only while all of these hold:
+
+* ``STREAM_EN`` is 1 and the core is out of reset
+* no input handshake took place in the previous cycle
+* the output FIFO holds at most one sample
+* the samples in flight fit the output FIFO of eight samples
+
+The input therefore accepts at most one sample every two cycles. With
+``s_axis_tvalid`` and ``m_axis_tready`` held high it accepts exactly one sample
+every two cycles. A sample accepted in cycle c appears on ``m_axis`` in cycle
+c + 9 when the output FIFO is empty and ``m_axis_tready`` is high. A sample that
+meets no output stall after it is accepted leaves at most 14 cycles after its
+input handshake. No sample is lost or duplicated under any pattern of
+``m_axis_tready``.
+
+Clearing ``STREAM_EN`` closes the input, so ``s_axis_tready`` is low by the
+``cfg_ack`` of that write at the latest. The samples inside drain to ``m_axis``,
+after which ``ACT_IDLE`` is 1.
+
+5 Capture and reduction
+=======================
+
+5.1 Capture
+-----------
+
+The CAPTURE command discards the feedback words held before it and starts both
+records at one core cycle, the record start. ``CAP_BUSY`` is 1 until the capture
+ends. The actuator record starts with the first ``m_axis`` handshake at or after
+the record start and holds 1,024 consecutive output samples, act(0) being that
+first one. The feedback record holds 512 lane pairs presented at the observation
+pins in consecutive ``obs_clk`` cycles, the first of them presented after the
+command was executed. Both records begin after the command, and the time from
+the command to the record start is not specified.
+
+``CAP_DONE`` is set when both records are full. A capture ends early with
+``CAP_ERROR``, its records partly written, when any of these occurs between the
+record start and the end:
+
+* two consecutive handshakes of the actuator record are more than 2 cycles
+  apart
+* a lane pair is presented with ``obs_valid`` low while the observation side
+  records
+* the FIFO overflows
+* ``rst_obs_n`` is asserted
+* the capture has not finished 8,192 core cycles after the command
+
+A stream that stops or stalls during a capture therefore ends it with
+``CAP_ERROR``. A capture started while the stream is closed ends with
+``CAP_ERROR`` at the time-out. Outside a capture ``obs_valid`` and the lanes are
+ignored.
+
+5.2 Reduction
+-------------
+
+The REDUCE command starts a reduction of the records. ``TERMS``, ``DELAY0`` and
+``DELAY1`` are sampled when it starts, so writes to them during a reduction
+affect only the next one. ``RED_BUSY`` is 1 until ``RED_DONE`` is set. The
+reduction writes bank addresses 0 to 127 and 128 to 128 + E - 1, where E
+depends on ``TERMS``, and leaves the records and the other bank addresses
+unchanged. ``LAG`` receives the peak lag and ``CYCLES`` the number of core
+cycles from the cycle after the command to ``RED_DONE``. With six terms the
+reduction takes at most 32,000 core cycles. The results are defined in the
+Specification, sections 3.6 to 3.8.
+
+6 Resets
+========
+
+Each reset input is asserted asynchronously and may be asserted alone or with
+the others and released in any order. Each must be held low for at least
+300 ns. No port accepts a transfer while the logic behind it is in reset. Table
+5 gives what each reset alone does as seen at the ports.
+
+.. table:: Table 5. Resets at the ports
+
+   ============== ===================================================== ==========================================
+   Reset          While asserted                                        After release
+   ============== ===================================================== ==========================================
+   ``rst_core_n`` ``s_axis_tready`` and ``m_axis_tvalid`` low, samples  registers at reset values, ``STREAM_EN``
+                  inside are lost, a running capture or reduction is    0, so the stream stays closed, core on
+                  abandoned without a flag, register accesses wait      ``clk_a``, records and banks keep their
+                                                                        contents
+   ``rst_obs_n``  observation words ignored, a capture that has         a following capture records normally
+                  started recording ends with ``CAP_ERROR``, stream
+                  and registers unaffected
+   ``rst_cfg_n``  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally
+                  host keeps ``cfg_req`` low, core, ``RATE_SEL`` and
+                  stream unaffected
+   ============== ===================================================== ==========================================
+
+An access that waits on ``rst_core_n``, including one in progress when the
+reset is asserted, is executed after the reset ends. A write then takes effect
+on the reset registers, and a read returns the value after the reset. An access
+in progress when ``rst_cfg_n`` is asserted is executed once or not at all, and
+the host repeats it after the reset if it needs the result. An access whose
+``cfg_req`` rises in the first ``cfg_clk`` cycle after any reset is released
+completes normally.
+
+If ``rst_obs_n`` is asserted after a CAPTURE command but before recording
+starts, the capture either starts once the observation side is out of reset or
+ends with ``CAP_ERROR``. Both outcomes are allowed.
+
+7 Concurrent requests
+=====================
+
+Table 6 gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, the table says so.
+
+.. table:: Table 6. Concurrent requests
+
+   ============================================= ======================================================================
+   Case                                          Outcome
+   ============================================= ======================================================================
+   Bank access while ``RED_BUSY`` is 1           waits without ``cfg_ack`` and completes after the reduction ends, a
+                                                 read returning the final value
+   Bank access while ``CAP_BUSY`` is 1           completes at once
+   Record access while ``CAP_BUSY`` or           waits without ``cfg_ack`` and completes after both are 0
+   ``RED_BUSY`` is 1
+   ``COEF_SHADOW`` or ``TERMS`` write while      no change on ``m_axis`` until SWAP
+   streaming
+   SWAP while streaming                          one switch point in the output stream. Outputs taken before the
+                                                 SWAP write's ``cfg_req`` rose use the old set, and samples
+                                                 accepted after its ``cfg_ack`` use the new set. For the samples
+                                                 in between the order is free.
+   CAPTURE or REDUCE while ``CAP_BUSY`` or       refused, ``CMD_REFUSED`` set, nothing else changes
+   ``RED_BUSY`` is 1
+   CAPTURE and REDUCE in one write               the capture starts and the REDUCE is refused
+   SWAP with CAPTURE or REDUCE in one write      the SWAP acts first
+   ``RATE_SEL`` write while ``STREAM_EN`` is 1   refused, ``RATE_REFUSED`` set, ``RATE_SEL`` unchanged
+   or ``ACT_IDLE`` is 0
+   Register access during ``rst_core_n`` or      waits, section 6
+   ``rst_cfg_n``
+   Register access during a rate switch          waits until the core clock runs again. The ``cfg_ack`` of the
+                                                 ``RATE`` write itself may come before or after the switch.
+   Rate switch during a reduction                the reduction pauses while the clock is switched, and its results
+                                                 and ``CYCLES`` are unchanged
+   Flag set and cleared in one cycle             the flag stays set
+   ``TERMS`` or ``DELAY`` write during a         affects the next reduction only
+   reduction
+   ``rst_obs_n`` during a capture                section 6
+   ============================================= ======================================================================
