@@ -383,7 +383,7 @@ def write_readme(out, num_terms, summaries):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
-    parser.add_argument("--num-terms", type=int, default=6, help="NUM_TERMS of the design (4..8)")
+    parser.add_argument("--num-terms", type=int, default=4, help="NUM_TERMS of the design (4..8)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="output folder")
     args = parser.parse_args(argv)
     if not 4 <= args.num_terms <= 8:

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module flamingo_dpd #(
-    parameter NUM_TERMS = 6
+    parameter NUM_TERMS = 4
 ) (
     // clocks and resets
     input  wire        clk_a,
