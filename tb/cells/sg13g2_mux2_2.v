@@ -1,0 +1,14 @@
+// ------------------------------------------------------------------
+// sg13g2_mux2_2.v    Model of the kit two-input multiplexer
+// ------------------------------------------------------------------
+
+module sg13g2_mux2_2 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
