@@ -45,3 +45,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ==================================================================
+# Scan port budgets (specification section 7)
+# ==================================================================
+
+# Scan ports are idle in the functional modes and timed at half a period
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["mode_a", "mode_b"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# The tester drives and strobes every port 10 ns from the scan clock edge
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0, 10]
+output_ns = [0, 10]

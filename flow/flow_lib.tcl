@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------
+# flow_lib.tcl    Settings and procedures shared by the layout steps
+# ------------------------------------------------------------------
+
+set design       flamingo_dpd
+set build_dir    $::env(FLOW_BUILD)
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set modes        {mode_a mode_b shift}
+
+set record_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ==================================================================
+# Views of the kit
+# ==================================================================
+
+# The technology and cell LEF are the kit's as the OpenROAD flow's platform adapts them, which
+# the sign-off reads too. The SRAM views come from the kit.
+proc read_kit_views {} {
+    global kit_dir platform_dir record_master bank_master
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $kit_dir/sg13g2_sram/lef/$record_master.lef
+    read_lef $kit_dir/sg13g2_sram/lef/$bank_master.lef
+}
+
+# Liberty of one corner, slow (1.08 V, 125 C) or fast (1.32 V, -40 C, SRAMs at -55 C).
+proc corner_libraries {corner} {
+    global kit_dir record_master bank_master
+    set cell_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    return [list \
+        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+        $kit_dir/sg13g2_sram/lib/${record_master}_$macro_corner.lib \
+        $kit_dir/sg13g2_sram/lib/${bank_master}_$macro_corner.lib]
+}
+
+proc read_corner_libraries {corner} {
+    foreach library [corner_libraries $corner] {
+        read_liberty $library
+    }
+}
+
+# ==================================================================
+# Wires
+# ==================================================================
+
+proc set_wire_models {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# ==================================================================
+# Modes
+# ==================================================================
+
+# Each mode's constraints, with scan_en free in shift, and one scene of the corner for each mode.
+proc read_modes {corner} {
+    global modes
+    set ::scan_enable_free 1
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/flamingo_dpd_$mode.sdc
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+    set_mode mode_a
+}
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+set units {u_act u_acc u_cap u_regs u_clocking}
+
+proc append_line {file line} {
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+}
+
+# Worst setup and hold of each mode, its worst paths, and the worst path of each group into each unit.
+proc report_mode_timing {stage corner file} {
+    global modes units
+    set summary {}
+    foreach mode $modes {
+        set scene ${mode}_$corner
+        append_line $file "=== $stage $scene"
+        report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack \
+            -fields {fanout capacitance slew} -digits 3 >> $file
+        report_checks -scenes $scene -path_delay min -group_path_count 3 -sort_by_slack -digits 3 >> $file
+        foreach unit $units {
+            set cells [get_cells -quiet $unit.*]
+            if {[llength $cells]} {
+                append_line $file "=== $stage $scene worst path into $unit"
+                report_checks -scenes $scene -path_delay max -to $cells -digits 3 >> $file
+            }
+        }
+        lappend summary [format "%-10s %-8s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns" \
+            $stage $mode [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
+    }
+    return $summary
+}
