@@ -9,9 +9,12 @@ patience = 3
 # clk_b is clk_a divided by two in the chip clock generator
 related_clocks = [["clk_a", "clk_b"]]
 
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/flamingo_dpd.v"
-def   = "build/final/flamingo_dpd.def"
+def   = "$layout/flamingo_dpd.def"
 gds   = "build/final/flamingo_dpd.gds"
 
 [[macro]]
@@ -63,3 +66,63 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0, 10]
 output_ns = [0, 10]
+
+# ==================================================================
+# Structure
+# ==================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[0]", "s_axis_tdata[1]", "s_axis_tdata[2]", "s_axis_tdata[16]", "s_axis_tdata[17]", "s_axis_tdata[18]"]
+reason = "the basis rounds I and Q to 12 bits by adding 8 and dropping four bits, so bits 2:0 never reach a result"
+
+# ==================================================================
+# Clock-domain crossings
+# ==================================================================
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cap.u_fifo_read.read_gray", "u_cap.u_fifo_write.write_gray"]
+gated_by = ["u_clocking.u_xrst_obs_in_core.u_stage2", "u_clocking.u_xrst_core_in_obs.u_stage2"]
+reason   = "Gray pointers of the observation FIFO, three stages, cleared by the other side's reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cap.u_obs.armed", "u_cap.u_obs.obs_active", "u_cap.u_record.obs_enable"]
+gated_by = ["u_clocking.u_xrst_obs_in_core.u_stage2", "u_clocking.u_xrst_core_in_obs.u_stage2"]
+reason   = "capture enable and the observation side's armed and active levels"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_regs.u_cfg.req_toggle", "u_regs.u_core.ack_toggle"]
+gated_by = ["u_clocking.u_xrst_cfg_in_core.u_stage2", "u_clocking.u_xrst_core_in_cfg.u_stage2"]
+reason   = "register-port request and acknowledge toggles, three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_core.irq_level", "u_regs.u_core.rate_ok", "u_regs.u_cfg.rate_sel"]
+reason = "interrupt level and rate-change permission to cfg_clk; RATE_SEL into the clock switch"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_obs_n", "rst_cfg_n"]
+reason = "asynchronous resets, released through the reset synchronizers of each domain"
+
+# The pins are qualified by the cfg-domain request toggle, which the check cannot tie to the pins
+[[crossing]]
+scheme = "other"
+from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
+to     = ["u_regs.u_core.access_write", "u_regs.u_core.access_addr", "u_regs.u_core.access_wdata"]
+reason = "the host holds the access stable until cfg_ack; the core loads it three cycles after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_core.read_data"]
+to     = ["u_regs.u_cfg.cfg_rdata"]
+reason = "read data is held until the synchronized acknowledge toggle loads it on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cap.u_fifo_write.entry"]
+to     = ["u_cap.u_record.fb_word_q"]
+reason = "FIFO words are read only behind the synchronized Gray write pointer"
