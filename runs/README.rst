@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+Each row below is one run of the flow that decided something. Slacks are at the
+slow corner in ``mode_a`` with 5% OCV and the specification's uncertainty;
+hold is the worst over the slow and fast corners. A record of each run, with
+its cause and fix, is in the file named in the last column.
+
+.. table:: Table 1. Runs
+
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+   Run    Commit     Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)   Record
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+   R1     0c81372    synthesis       -0.863    -86.27    n/a       n/a        n/a   1,357,663    ``r1_first_synthesis.rst``
+   R2     76cbe04    placement       +0.376    0.000     -0.391    0.099      n/a   592,256      ``r2_placement.rst``
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+
+Area is the standard-cell area (R1: the synthesis estimate at six terms,
+including macros; R2: placed cells without macros). Overflow at placement is the
+placer's final density overflow; global-route overflow is given from the first
+routed run on. Hold before the clock tree is timed with ideal clocks and is
+repaired after it.
