@@ -23,6 +23,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Full load: the workload's stream, capture and reduction window
+[power]
+workload = "test=workload,seed=1"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
 # ==================================================================
 # Modes
 # ==================================================================
