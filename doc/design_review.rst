@@ -9,8 +9,8 @@ The architecture plan of Flamingo-DPD was reviewed before design work, against
 the requirements alone. Concrete cases were worked through it, and its area,
 timing, clock and power budgets were recomputed. A second review of the revised
 plan found DR-12 to DR-16. Every finding held, and its fix is part of the
-Flamingo-DPD Specification. Table 1 lists the findings with the testbench run or
-flow run that covers each.
+Flamingo-DPD Specification. Table 1 lists the findings with the testbench run,
+flow run or check that covers each.
 
 .. table:: Table 1. Findings
 
@@ -21,11 +21,12 @@ flow run that covers each.
          that was never recorded      which wraps to fb(0..41), and a lag below 3             window n = 3..894, so every tap lies inside
                                       reads fb(-1..-3)                                        the record for lags 0 to 127
    DR-2  Output backlog lets latency  one missed ``m_axis_tready`` slot at full rate medium   ``s_axis_tready`` also low while the output    ``stalls``
-         pass 14 cycles               leaves a backlog that never drains, and after           FIFO holds two or more samples, bound stated
-                                      three misses a sample takes 16 cycles                   for samples without a later stall
+         pass 14 cycles               leaves a backlog that never drains, and after           FIFO and the ``m_axis`` register hold two or
+                                      three misses a sample takes 16 cycles                   more samples, bound stated for samples without
+                                                                                              a later stall
    DR-3  Six-term target not          ``NUM_TERMS`` set to 4 or 5 after the first    medium   workload reduces with all built terms where    ``workload``
-         measurable below six built   synthesis                                               fewer than six are built, and the README       (reduce_cycles)
-         terms                                                                                states it
+         measurable below six built   synthesis                                               fewer than six are built, four in this build,  (reduce_cycles)
+         terms                                                                                and the specification and README state it
    DR-4  Register-port reset alone    ``rst_cfg_n`` in mode B returns ``RATE_SEL``   high     ``RATE_SEL`` cleared by ``rst_core_n`` only    ``reset_cfg``
          switches the core clock      to A, and the stream runs at twice the                  and released on ``cfg_clk``
                                       neighbours' rate
@@ -36,25 +37,29 @@ flow run that covers each.
          chains reset a domain in     domain                                                  out of the chains, resets from the pins in
          shift                                                                                test mode
    DR-7  FIFO corrupts on a one-side  ``rst_obs_n`` alone moves the Gray write       high     pointers and pointer synchronizers cleared     ``reset_obs``,
-         reset                        pointer from 0101 to 0000 in one step, and the          from both resets by the scheme of DR-12, and   ``reset_core``
-                                      core sees 7, then 9 words and records stale             either reset ends a capture with ``CAP_ERROR``
-                                      words
+         reset                        pointer from 0101 to 0000 in one step, and the          from both resets by the scheme of DR-12,       ``reset_core``
+                                      core sees 7, then 9 words and records stale             ``rst_obs_n`` ends a capture with
+                                      words                                                   ``CAP_ERROR`` and ``rst_core_n`` abandons it
    DR-8  Observation root gate has no an enable synchronizer behind the gate stops   medium   enable and reset synchronizers on an ungated   ``capture_cases``
          legal enable                 when the gate closes, so later captures time            ``obs_clk`` branch, words from before the
-                                      out, and idle FIFO words predate the capture            command discarded
+                                      out, and idle FIFO words predate the capture            command discarded by the flush and arming of
+                                                                                              DR-14, popped one at a time instead of a jump
+                                                                                              of the read pointer
    DR-9  Outline ignores halos and    610,000 to 695,000 um2 of cells and 172,000    high     utilization over the core less SRAMs and       placement run, CI
          underestimates cells         um2 of halos put the planned outline at 62 to           halos, outline fixed at RTL freeze from the    floorplan check
                                       75% in the rows                                         measured area
-   DR-10 Actuator region does not     columns 965 and 920 um tall leave a band of    high     full-width north band of 1,664 x 315 um,       placement run
-         exist                        about 300,000 um2 against the 525,000 um2               region areas given in the specification
-                                      needed
+   DR-10 Actuator region does not     columns 965 and 920 um tall leave a band of    high     full-width north band above both columns, 274  placement run
+         exist                        about 300,000 um2 against the 525,000 um2               to 332 um deep on the first placement's
+                                      needed                                                  outline, region areas given in the
+                                                                                              specification
    DR-11 Slow-corner hold into the    SRAM hold grows 2.7 times from fast to slow    medium   hold repaired at both corners with 5% OCV,     sign-off timing
          SRAMs not planned            and delay cells 2.15 times, so ``B_DIN`` is             SRAM clock pins no later than the registers
                                       about 0.14 ns short at slow                             that feed them
-   DR-12 One domain's reset clears    ``rst_core_n`` alone clears the FIFO write     high     own domain clears asynchronously, the other    ``reset_core``,
-         live logic of another        pointer at an arbitrary point of an                     domain's reset arrives synchronized as a       ``reset_cfg``,
-                                      ``obs_clk`` cycle while the observation side            synchronous clear, toggle and pointer          ``reset_obs``,
-                                      is writing                                              synchronizers of three stages                  ``reset_all``
+   DR-12 One domain's reset clears    ``rst_core_n`` alone clears the FIFO write     high     own domain clears asynchronously, the other    sign-off crossing
+         live logic of another        pointer at an arbitrary point of an                     domain's reset arrives synchronized as a       check, ``reset_core``,
+                                      ``obs_clk`` cycle while the observation side            synchronous clear, toggle and pointer          ``reset_cfg``,
+                                      is writing                                              synchronizers of three stages                  ``reset_obs``,
+                                                                                                                                             ``reset_all``
    DR-13 Rate switch or core reset    a ``RATE_SEL`` write, or ``rst_core_n`` in     high     ``STREAM_EN`` cleared by the core reset,       ``rate``,
          loses or repeats samples     mode B, changes the core clock under a live             ``RATE_SEL`` writes refused unless the stream  ``reset_core``,
                                       stream                                                  is closed and the actuator idle                ``mode_b``
@@ -62,18 +67,29 @@ flow run that covers each.
          with stale feedback          capture's last lane pair when the gate                  register after its clock reopens, then arms,
                                       reopens, and it enters the FIFO                         and the core discards words until armed
    DR-15 Short stream gap misaligns   one missed output handshake shifts the         medium   ``CAP_ERROR`` on an actuator handshake gap     ``capture_cases``
-         the records silently         actuator record by a sample, and the capture            over 2 cycles, on ``obs_valid`` low while
-                                      still reports ``CAP_DONE``                              recording and on FIFO overflow
+         the records silently         actuator record by a sample, and the capture            over 2 cycles, on a recorded word presented
+                                      still reports ``CAP_DONE``                              with ``obs_valid`` low and on a word lost to
+                                                                                              a full FIFO
    DR-16 Accumulation loses updates   with ``TERMS`` = 1 a lane revisits an entry 2  medium   at least 8 cycles per sample pair in the       ``few_terms``
-         with few terms               cycles later, before its read-modify-write has          covariance pass
-                                      written back
+         with few terms               cycles later, before its read-modify-write has          covariance pass, against a read-modify-write
+                                      written back                                            loop of 3 cycles
    ===== ============================ ============================================== ======== ============================================== ======================
+
+RTL simulation clears every flop of a reset at once, so the hazard of DR-12
+cannot be shown failing there. It is covered by the structure of the
+synchronous clears, which the sign-off crossing check examines, and by the reset
+runs, which check the outcome at the ports.
 
 2 Budgets that held
 ===================
 
 The remaining budgets held when recomputed. Insertion delay comes to about 2.1
-to 2.3 ns with OCV, provided each root gate drives one buffer. The record read
-path keeps about 0.8 ns of slack and the bank read path about 2 ns, a 12x12
-multiplier stage with scan takes about 5.6 ns against 7.89 ns, idle power is
-about 5% of full load, and static IR drop is under 1 mV.
+to 2.3 ns with OCV, provided each root gate drives one buffer. The bank read
+path keeps about 2 ns of slack, a 12x12 multiplier stage with scan takes about
+5.6 ns against 7.89 ns, idle power is about 5% of full load, and static IR drop
+is under 1 mV.
+
+The record read path was recomputed at about 0.8 ns of slack. In the first
+placement, with ideal clocks, it was the worst path in ``mode_a`` at -0.137 ns
+before timing repair and +0.376 ns after it. It still closes, but with less
+margin than recomputed, so it is watched through the clock tree.

@@ -32,7 +32,8 @@ high half, two's complement.
    ``scan_en``       in  1     static      1 during scan shift
    ``scan_in``       in  8     scan_clk    scan chain inputs
    ``scan_out``      out 8     scan_clk    scan chain outputs
-   ``s_axis_tdata``  in  32    core        input sample, I [15:0], Q [31:16], 16-bit each
+   ``s_axis_tdata``  in  32    core        input sample, I [15:0], Q [31:16], 16-bit each, bits 2:0
+                                           and 18:16 not read
    ``s_axis_tvalid`` in  1     core        input sample valid
    ``s_axis_tready`` out 1     core        input ready, registered
    ``m_axis_tdata``  out 32    core        output sample, I [15:0], Q [31:16], registered
@@ -57,14 +58,18 @@ high half, two's complement.
 The host starts an access by raising ``cfg_req`` with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` valid, and it keeps all four stable until it
 samples ``cfg_ack`` high. ``cfg_ack`` is high for one ``cfg_clk`` cycle. For a
-read, ``cfg_rdata`` carries the data in that cycle and is 0 in every other
-cycle. The host lowers ``cfg_req`` in the cycle after it sees ``cfg_ack`` and
-keeps it low for at least one cycle before the next access, so accesses never
-overlap and complete in the order issued.
+read, ``cfg_rdata`` carries the data in that cycle. It is 0 in every other
+cycle, the ``cfg_ack`` cycle of a write included. The host lowers ``cfg_req``
+in the cycle after it sees ``cfg_ack`` and keeps it low for at least one cycle
+before the next access, so accesses never overlap and complete in the order
+issued.
 
-An access takes a few ``cfg_clk`` cycles, because the request and the
-acknowledge each pass a three-stage synchronizer. It takes longer where section
-7 says that it waits.
+Every access, to ``RATE`` as well, is executed in the core. The request and the
+acknowledge each pass a three-stage synchronizer, and the core holds a request
+three cycles before it executes it. A register access takes 5 to 6 ``cfg_clk``
+cycles from ``cfg_req`` to ``cfg_ack`` in mode A and 6 to 7 in mode B. A bank
+or record access takes a few core cycles more, and every access takes longer
+where section 7 says that it waits.
 
 3 Registers
 ===========
@@ -82,8 +87,8 @@ register by ``rst_core_n``.
    ============= ================== ======= ================== ===================================================
    Address       Name               Access  Reset              Fields
    ============= ================== ======= ================== ===================================================
-   0x000         ``ID``             RO      0x4450441N         [31:8] 0x445044, [7:4] version 1,
-                                                               [3:0] ``NUM_TERMS`` (N)
+   0x000         ``ID``             RO      0x44504414         [31:8] 0x445044, [7:4] version 1,
+                                                               [3:0] ``NUM_TERMS``, 4
    0x001         ``CTRL``           RW      0                  [0] ``STREAM_EN``
    0x002         ``RATE``           mixed   0                  [0] ``RATE_SEL`` RW, [1] ``RATE_REFUSED`` W1C,
                                                                [2] ``ACTIVE_B`` RO
@@ -91,7 +96,7 @@ register by ``rst_core_n``.
    0x004         ``STATUS``         mixed   0x01               Table 3
    0x005         ``IRQ_EN``         RW      0                  [2] ``CAP_DONE``, [3] ``CAP_ERROR``,
                                                                [5] ``RED_DONE``, [6] ``CMD_REFUSED``
-   0x006         ``TERMS``          RW      min(6, NUM_TERMS)  [3:0] number of active terms
+   0x006         ``TERMS``          RW      4                  [3:0] number of active terms
    0x007         ``DELAY``          RW      0                  [3:0] ``DELAY0``, [11:8] ``DELAY1``
    0x008         ``LAG``            RO      0                  [6:0] peak lag of the last reduction
    0x009         ``CYCLES``         RO      0                  [31:0] core cycles of the last reduction
@@ -103,12 +108,14 @@ register by ``rst_core_n``.
    0x800-0xFFF   records            RW                         section 3.5
    ============= ================== ======= ================== ===================================================
 
-A write of ``TERMS`` is clamped to the range 1 to ``NUM_TERMS``, so a written 0
-reads back as 1. ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for
-t < ``NUM_TERMS``, and their addresses up to t = 7 otherwise read 0 and ignore
-writes. Coefficients are 12-bit signed in Q2.10, so 0x400 is 1.0. ``LAG`` and
-``CYCLES`` hold their values from the end of one reduction to the end of the
-next, and their values while ``RED_BUSY`` is 1 are not specified.
+``NUM_TERMS`` is the number of built terms, 4 in this build, and ``TERMS``
+resets to min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
+data and clamps them to the range 1 to ``NUM_TERMS``, so a written 0 reads back
+as 1. ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < ``NUM_TERMS``,
+and their other addresses read 0 and ignore writes. Coefficients are 12-bit
+signed in Q2.10, so 0x400 is 1.0. ``LAG`` takes the new peak lag when the peak
+search of a reduction ends, and ``CYCLES`` counts up from 1 while the reduction
+runs (section 5.2). Both then hold until the next reduction.
 
 3.2 Status and interrupt
 ------------------------
@@ -148,12 +155,14 @@ write that changes ``RATE_SEL`` is accepted only while ``STREAM_EN`` is 0 and
 refused, so ``RATE_REFUSED`` can be cleared while streaming. The check sees
 the effect of every access completed before the write. The switch completes
 within 4 cycles of the slower clock, and the core has no clock edge during it.
+The ``cfg_ack`` of the write rises on the ``cfg_clk`` edge that changes
+``RATE_SEL``, so the switch may still be under way when the host sees it.
 ``ACTIVE_B`` is 1 while the switch passes ``clk_b``. It follows a switch after
 the switch time and a few ``cfg_clk`` cycles of synchronization.
 
 ``RATE_SEL`` is cleared by ``rst_core_n`` only, so the core runs on ``clk_a``
 after a core reset, and ``rst_cfg_n`` alone never changes the rate.
-``RATE_REFUSED`` is cleared by ``rst_cfg_n``.
+``RATE_REFUSED`` is cleared by ``rst_cfg_n`` and by writing 1 to it.
 
 3.4 Commands and coefficients
 -----------------------------
@@ -162,10 +171,12 @@ A write to ``COMMAND`` issues every command whose bit is 1, in the order SWAP,
 CAPTURE, REDUCE. ``COMMAND`` reads 0.
 
 SWAP copies the shadow coefficients and the value of ``TERMS`` to the active
-set, which the actuator uses. ``SWAP_PENDING`` is 1 until the copy is made. The
-copy falls between two samples, so every output is computed entirely with one
-set. Writes of ``COEF_SHADOW`` and ``TERMS`` change nothing on ``m_axis`` until
-the next SWAP. A reduction uses ``TERMS`` directly, as section 5.2 states.
+set, which the actuator uses. ``SWAP_PENDING`` is 1 until the copy is made, in
+the core cycle after the command, so a read after the ``cfg_ack`` of the SWAP
+write returns it as 0. The copy falls between two samples, so every output is
+computed entirely with one set. Writes of ``COEF_SHADOW`` and ``TERMS`` change
+nothing on ``m_axis`` until the next SWAP. A reduction uses ``TERMS`` directly,
+as section 5.2 states.
 
 CAPTURE starts a capture (section 5.1) and REDUCE a reduction (section 5.2).
 Either is refused while ``CAP_BUSY`` or ``RED_BUSY`` is 1. A refused command
@@ -187,9 +198,9 @@ Table 4 gives the two memory windows. Reset does not clear them.
                       2 ``act0``, 3 ``act1``
    =========== ====== ===================================== ============ ==============================
 
-A bank write is acknowledged and ignored. A record write stores the whole word,
-and a record read returns it. The record and bank formats are given in the
-Specification, sections 3.3 and 3.6 to 3.8.
+A bank write waits like a bank read, then is acknowledged and ignored. A record
+write stores the whole word, and a record read returns it. The record and bank
+formats are given in the Specification, sections 3.3 and 3.6 to 3.8.
 
 4 Stream
 ========
@@ -200,12 +211,13 @@ stays high and ``m_axis_tdata`` stays stable until the sample is taken.
 Each output sample is the input sample predistorted as the Specification,
 section 3.2, states, and samples leave in the order they entered.
 
-``s_axis_tready`` is high only while all of these hold:
+``s_axis_tready`` is a register. It is high in cycle k only when all of these
+hold:
 
-* ``STREAM_EN`` is 1 and the core is out of reset
-* no input handshake took place in the previous cycle
-* the output FIFO holds at most one sample
-* the samples in flight fit the output FIFO of eight samples
+* the core is out of reset and ``STREAM_EN`` was 1 in cycle k - 1
+* no input handshake took place in cycle k - 1
+* the output FIFO and the ``m_axis`` register together hold at most one
+  sample in cycle k
 
 The input therefore accepts at most one sample every two cycles. With
 ``s_axis_tvalid`` and ``m_axis_tready`` held high it accepts exactly one sample
@@ -215,9 +227,11 @@ meets no output stall after it is accepted leaves at most 14 cycles after its
 input handshake. No sample is lost or duplicated under any pattern of
 ``m_axis_tready``.
 
-Clearing ``STREAM_EN`` closes the input, so ``s_axis_tready`` is low by the
-``cfg_ack`` of that write at the latest. The samples inside drain to ``m_axis``,
-after which ``ACT_IDLE`` is 1.
+Clearing ``STREAM_EN`` closes the input one cycle after the write is executed
+in the core, so one more sample can be accepted in the cycle in which
+``STREAM_EN`` falls. ``s_axis_tready`` is low by the ``cfg_ack`` of that write
+at the latest. The samples inside drain to ``m_axis``, after which ``ACT_IDLE``
+is 1.
 
 5 Capture and reduction
 =======================
@@ -235,21 +249,24 @@ command was executed. Both records begin after the command, and the time from
 the command to the record start is not specified.
 
 ``CAP_DONE`` is set when both records are full. A capture ends early with
-``CAP_ERROR``, its records partly written, when any of these occurs between the
-record start and the end:
+``CAP_ERROR``, its records partly written, when any of these occurs:
 
-* two consecutive handshakes of the actuator record are more than 2 cycles
-  apart
-* a lane pair is presented with ``obs_valid`` low while the observation side
-  records
-* the FIFO overflows
-* ``rst_obs_n`` is asserted
-* the capture has not finished 8,192 core cycles after the command
+* two consecutive handshakes of the actuator record are 3 or more cycles apart
+* a word of the feedback record was presented with ``obs_valid`` low
+* a lane pair presented while the observation side records was lost to a full
+  FIFO before the feedback record is full
+* ``rst_obs_n`` is asserted at any time after the command, also before the
+  record start
+* the capture has not ended 8,192 core cycles after the cycle in which the
+  command was executed
 
-A stream that stops or stalls during a capture therefore ends it with
-``CAP_ERROR``. A capture started while the stream is closed ends with
-``CAP_ERROR`` at the time-out. Outside a capture ``obs_valid`` and the lanes are
-ignored.
+If both records become full in the cycle of the time-out, the capture ends with
+``CAP_DONE``. A stream that stops or stalls during a capture therefore ends it
+with ``CAP_ERROR``, and a capture started while the stream is closed ends with
+``CAP_ERROR`` at the time-out. ``obs_clk`` must run while ``CAP_BUSY`` is 1,
+and run slower than the core clock, as it does at the ratio of the
+Specification, section 5.1. A capture with a stopped ``obs_clk`` ends at the
+time-out. Outside a capture ``obs_valid`` and the lanes are ignored.
 
 5.2 Reduction
 -------------
@@ -260,9 +277,16 @@ affect only the next one. ``RED_BUSY`` is 1 until ``RED_DONE`` is set. The
 reduction writes bank addresses 0 to 127 and 128 to 128 + E - 1, where E
 depends on ``TERMS``, and leaves the records and the other bank addresses
 unchanged. ``LAG`` receives the peak lag and ``CYCLES`` the number of core
-cycles from the cycle after the command to ``RED_DONE``. With six terms the
-reduction takes at most 32,000 core cycles. The results are defined in the
-Specification, sections 3.6 to 3.8.
+cycles from the cycle after the command to the cycle of the done pulse that
+sets ``RED_DONE``, both included. A reduction takes
+
+::
+
+   CYCLES = 17,066 + 446·max(E, 8)
+
+which is 23,310 with the four terms of this build. The Specification, section
+9.4, derives the budget and the target of 32,000 cycles for six terms. The
+results are defined in the Specification, sections 3.6 to 3.8.
 
 6 Resets
 ========
@@ -281,25 +305,26 @@ the others and released in any order. Each must be held low for at least
                   inside are lost, a running capture or reduction is    0, so the stream stays closed, core on
                   abandoned without a flag, register accesses wait      ``clk_a``, records and banks keep their
                                                                         contents
-   ``rst_obs_n``  observation words ignored, a capture that has         a following capture records normally
-                  started recording ends with ``CAP_ERROR``, stream
-                  and registers unaffected
+   ``rst_obs_n``  observation words ignored, a running capture ends     a following capture records normally
+                  with ``CAP_ERROR``, stream and registers unaffected
    ``rst_cfg_n``  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally
                   host keeps ``cfg_req`` low, core, ``RATE_SEL`` and
                   stream unaffected
    ============== ===================================================== ==========================================
 
-An access that waits on ``rst_core_n``, including one in progress when the
-reset is asserted, is executed after the reset ends. A write then takes effect
-on the reset registers, and a read returns the value after the reset. An access
-in progress when ``rst_cfg_n`` is asserted is executed once or not at all, and
-the host repeats it after the reset if it needs the result. An access whose
-``cfg_req`` rises in the first ``cfg_clk`` cycle after any reset is released
-completes normally.
+An access that waits on ``rst_core_n`` is executed after the reset ends. A
+write then takes effect on the reset registers, and a read returns the value
+after the reset. An access in progress when ``rst_core_n`` is asserted ends in
+one of two ways. If its acknowledge is already on its way, ``cfg_ack`` can
+still rise up to about 3 ``cfg_clk`` cycles after the assertion, and the reset
+then clears whatever the access wrote to a register. Otherwise the access is
+executed again after the reset ends, as one that waited. A record write
+executed before the reset stays in the SRAM and is written again.
 
-If ``rst_obs_n`` is asserted after a CAPTURE command but before recording
-starts, the capture either starts once the observation side is out of reset or
-ends with ``CAP_ERROR``. Both outcomes are allowed.
+An access in progress when ``rst_cfg_n`` is asserted is executed once or not at
+all, and the host repeats it after the reset if it needs the result. An access
+whose ``cfg_req`` rises in the first ``cfg_clk`` cycle after any reset is
+released completes normally.
 
 7 Concurrent requests
 =====================
@@ -313,7 +338,7 @@ resource. Where the order is free, the table says so.
    Case                                          Outcome
    ============================================= ======================================================================
    Bank access while ``RED_BUSY`` is 1           waits without ``cfg_ack`` and completes after the reduction ends, a
-                                                 read returning the final value
+                                                 read returning the final value and a write being ignored
    Bank access while ``CAP_BUSY`` is 1           completes at once
    Record access while ``CAP_BUSY`` or           waits without ``cfg_ack`` and completes after both are 0
    ``RED_BUSY`` is 1
@@ -327,16 +352,16 @@ resource. Where the order is free, the table says so.
    ``RED_BUSY`` is 1
    CAPTURE and REDUCE in one write               the capture starts and the REDUCE is refused
    SWAP with CAPTURE or REDUCE in one write      the SWAP acts first
-   ``RATE_SEL`` write while ``STREAM_EN`` is 1   refused, ``RATE_REFUSED`` set, ``RATE_SEL`` unchanged
-   or ``ACT_IDLE`` is 0
+   ``RATE`` write that changes ``RATE_SEL``      refused, ``RATE_REFUSED`` set, ``RATE_SEL`` unchanged
+   while ``STREAM_EN`` is 1 or ``ACT_IDLE`` is 0
    Register access during ``rst_core_n`` or      waits, section 6
    ``rst_cfg_n``
    Register access during a rate switch          waits until the core clock runs again. The ``cfg_ack`` of the
-                                                 ``RATE`` write itself may come before or after the switch.
+                                                 ``RATE`` write itself comes before the switch completes.
    Rate switch during a reduction                the reduction pauses while the clock is switched, and its results
                                                  and ``CYCLES`` are unchanged
    Flag set and cleared in one cycle             the flag stays set
    ``TERMS`` or ``DELAY`` write during a         affects the next reduction only
    reduction
-   ``rst_obs_n`` during a capture                section 6
+   ``rst_obs_n`` during a capture                ``CAP_ERROR``, section 5.1
    ============================================= ======================================================================

@@ -8,7 +8,7 @@ Flamingo-DPD Specification
 Flamingo-DPD is the Volterra predistortion actuator and observation capture
 block of a small-cell transmitter. The chip has two transmit chains with one
 instance of the block in each. The block is implemented from Verilog RTL to GDS
-in IHP SG13G2 as one flat level, ``flamingo_dpd``, of about 34,000 cells and
+in IHP SG13G2 as one flat level, ``flamingo_dpd``, of about 41,000 cells and
 eight SRAMs, and it is closed in three modes on one layout.
 
 The actuator predistorts the complex sample stream from the crest-factor block
@@ -28,25 +28,31 @@ behaviour are given in the Flamingo-DPD Interface Specification.
 ---------
 
 The block contains four units. Table 1 lists them with the sizes planned before
-the first synthesis.
+the first synthesis and the sizes that synthesis gave with four terms.
 
 .. table:: Table 1. Units
 
-   =================== ============================== ============================ ======= ====================================
-   Unit                Module                         Instance                     Cells   Contents
-   =================== ============================== ============================ ======= ====================================
-   Actuator            ``dpd_actuator``               ``u_act``                    16,000  stream input, basis generator,
-                                                                                           coefficient bank, coefficient array,
-                                                                                           adder tree, output FIFO
-   Accumulation engine ``dpd_accum``                  ``u_acc``                    13,000  sequencer, record reader,
-                                                                                           fractional-delay filter, basis
-                                                                                           generator, two MAC lanes, four banks
-   Capture             ``dpd_capture``                ``u_cap``                    2,500   observation input stage, asynchronous
-                                                                                           FIFO, record control, four records
-   Control and port    ``dpd_regs``, ``dpd_clocking`` ``u_regs``, ``u_clocking``   2,500   register port, register file, clock
-                                                                                           switch, test muxes, root clock gates,
-                                                                                           reset synchronizers
-   =================== ============================== ============================ ======= ====================================
+   =================== ============================== ============================ ======= ======= ====================================
+   Unit                Module                         Instance                     Planned Built   Contents
+   =================== ============================== ============================ ======= ======= ====================================
+   Actuator            ``dpd_actuator``               ``u_act``                    16,000  17,052  stream input, basis generator,
+                                                                                                   active coefficients, coefficient
+                                                                                                   array, adder tree, output FIFO
+   Accumulation engine ``dpd_accum``                  ``u_acc``                    13,000  19,420  sequencer, record reader,
+                                                                                                   fractional-delay filter, basis
+                                                                                                   generator, two MAC lanes, four banks
+   Capture             ``dpd_capture``                ``u_cap``                    2,500   3,263   observation input stage, asynchronous
+                                                                                                   FIFO, record control, four records
+   Control and port    ``dpd_regs``, ``dpd_clocking`` ``u_regs``, ``u_clocking``   2,500   1,218   register port, register file, shadow
+                                                                                                   coefficients, clock switch, test
+                                                                                                   muxes, root clock gates, reset
+                                                                                                   synchronizers
+   Total                                                                           34,000  40,980  including 27 cells at the top level
+   =================== ============================== ============================ ======= ======= ====================================
+
+Cell counts are those of synthesis, before scan insertion. The engine exceeds
+its estimate most, because 16 of its multipliers run every cycle in the
+correlation pass and it has a basis generator of its own.
 
 Every SRAM, clock gate, clock mux and synchronizer is instantiated through one
 of the wrappers of Table 2. The wrappers contain kit cells only, and the
@@ -71,10 +77,12 @@ constraint, floorplan and scan scripts find them by these names.
 ------------------
 
 The number of built terms is the parameter ``NUM_TERMS`` of ``flamingo_dpd``,
-range 4 to 8, default 6. It is set once after the first synthesis to bring the
-block nearest 34,000 cells. The register ``TERMS`` selects how many of the built
-terms are active. Term t with the pair (k, d) is x(n-d)·\|x(n)\|^2k, and the
-terms are built in the order of Table 3.
+which may range from 4 to 8. It is 4 in this build. The first synthesis counted
+40,980 cells with four terms and 52,932 with six, and four is the count nearest
+the estimate of 34,000 cells (run record R1, First synthesis and choice of
+terms). The register ``TERMS`` selects how many of the built terms are active.
+Term t with the pair (k, d) is x(n-d)·\|x(n)\|^2k, and the terms are built in
+the order of Table 3, so this build has terms 0 to 3.
 
 .. table:: Table 3. Term order
 
@@ -91,9 +99,9 @@ terms are built in the order of Table 3.
    7   0   2   x(n-2)
    === === === =====================
 
-The reduction target of section 9.4 is stated for six active terms. The
-workload reduces with six active terms where six or more are built, and
-otherwise with all built terms.
+The reduction target of section 9.4 is stated for six active terms. Where
+fewer than six are built, the workload reduces with all built terms, which in
+this build are four.
 
 2 Data flow
 ===========
@@ -124,40 +132,76 @@ Stage 0 runs on the ungated core clock. The stages after it run on ``clk_act``,
 which stops when no sample is in flight, the output FIFO and the ``m_axis``
 register are empty and no swap is pending.
 
-Coefficients are written to a shadow set in the register file. A SWAP command
-copies the shadow set, and the value of ``TERMS``, to the active set in one
-cycle between two samples, so no output mixes two sets. The output FIFO holds
-eight samples. The input closes while the samples in flight would not fit the
-FIFO, and also while the FIFO holds two or more samples, so backpressure on
-``m_axis_tready`` loses nothing and leaves no backlog.
+The input accepts a sample only while the output FIFO and the ``m_axis``
+register together hold at most one sample, and never in two consecutive
+cycles. With nine stages and one sample every two cycles no more than six
+samples are then ever held, so the FIFO of eight entries never fills, and
+backpressure on ``m_axis_tready`` loses nothing and leaves no backlog.
+``s_axis_tready`` is a register, so it falls one cycle after ``STREAM_EN``
+falls.
+
+Coefficients are written to a shadow set in the register file. The SWAP command
+raises ``SWAP_PENDING`` for one core cycle, in which the actuator copies the
+shadow set, and the value of ``TERMS``, to its active set. All coefficient
+products of a sample are formed in stage 4 in one cycle, so no output mixes two
+sets. If the register file issues the SWAP command in core cycle s, a sample
+accepted in cycle c uses the new set when c >= s - 2 and the old set otherwise.
 
 2.2 Capture
 -----------
 
-The observation side registers both lanes on ``obs_clk`` and writes each lane
-pair as one 48-bit word into an asynchronous FIFO of eight words. Its Gray
-pointers cross through three-stage synchronizers.
+The observation side registers both lanes and ``obs_valid`` on every edge of its
+gated branch. While it is armed it writes each lane pair into an asynchronous
+FIFO of eight 49-bit words, with lane 0 in bits 23:0, lane 1 in bits 47:24 and
+a flag in bit 48. The flag is low when ``obs_valid`` was low, or when the word
+before it was dropped because the FIFO was full. The Gray pointers cross
+through three-stage synchronizers, and each side moves its pointer one step at
+a time, so a pointer never changes in more than one bit at once.
 
-A capture is started by the CAPTURE command. The core side raises a capture
-enable, which crosses to the observation side through a synchronizer on the
-ungated branch ``obs_clk_free`` and then opens the observation root gate. When
-the capture ends, the gate enable stays high one cycle longer than the
-synchronized enable, so the gated logic can clear its own state before its
-clock stops.
+The capture enable crosses from the core to the observation side through a
+synchronizer on the ungated branch ``obs_clk_free``, and the synchronized
+enable opens the observation root gate. The gate enable stays high one edge
+after the synchronized enable falls, so the gated logic sees the fall and
+clears its own state before its clock stops. The gate is also open while the
+core is in reset, so that the FIFO write side takes its synchronous clear. On
+the third edge after the gate reopens, the observation side sets its armed
+flag. By then its input register has been reloaded, and its copy of the read
+pointer, frozen while the gate was closed, has been sampled again.
 
-When the gated branch runs again, the observation side first flushes its input
-register, then sets an armed flag and writes lane pairs into the FIFO only while
-it is armed. The core side pops and discards FIFO words one at a time, so that
-the Gray read pointer moves one step at a time, until it sees the synchronized
-armed flag. It then starts both records in the same core cycle (record start).
-Every recorded word was therefore presented at the observation pins after the
-flush, which follows the command, and no word of an earlier capture can be
-recorded.
+The core side runs a capture through the states of Table 5.
+
+.. table:: Table 5. Capture sequencer
+
+   ========== ============================================== =================================================
+   State      Action                                         Leaves when
+   ========== ============================================== =================================================
+   ``IDLE``                                                  a CAPTURE command is executed
+   ``DISARM`` pops and discards FIFO words one at a time     the FIFO is empty and the observation side
+                                                             reports itself inactive
+   ``ARMING`` raises the capture enable, pops and discards   the synchronized armed flag is high
+              FIFO words
+   ``RECORD`` starts both records in its first cycle (record both records are full, or an error ends the
+              start), pops FIFO words into the feedback      capture
+              record
+   ========== ============================================== =================================================
+
+The observation side reports itself inactive one edge after its last FIFO
+write, so every recorded word was presented at the observation pins after the
+gate reopened, which follows the command. No word of an earlier capture can be
+recorded. In simulation at the clock ratio of Table 9 the record start came 21
+to 38 core cycles after the command.
 
 The actuator record takes 1,024 consecutive ``m_axis`` handshakes, even samples
 into ``act0`` and odd samples into ``act1``. The feedback record takes 512 FIFO
-words, lane 0 into ``fb0`` and lane 1 into ``fb1``. The conditions that end a
+words, lane 0 into ``fb0`` and lane 1 into ``fb1``. A recorded word with a low
+flag ends the capture with ``CAP_ERROR``. The other conditions that end a
 capture with an error are given in the Interface Specification, section 5.1.
+The core pops at most one word a cycle, so ``obs_clk`` must be slower than the
+core clock, and it must run while a capture is requested. A capture with a
+stopped ``obs_clk`` ends at the time-out.
+
+A host access to a record takes three core cycles (issue, SRAM read,
+acknowledge). It waits while a capture or a reduction owns the SRAM ports.
 
 2.3 Accumulation engine
 -----------------------
@@ -180,24 +224,36 @@ covariance matrix and the cross vector, one entry a cycle. Both windows keep
 every filter tap and delayed sample inside the record for every lag from 0 to
 127, so no read wraps or reads before the first sample.
 
-Each bank update is a read-modify-write. Port A reads the old value, the wrapper
-registers the read data, the product is added and port B writes the sum. There
-is no time for a clearing pass, so the first update of each entry in a
-reduction writes the product instead of adding it. A lane revisits a bank
-address no sooner than 8 cycles later, which is longer than the
-read-modify-write loop.
+Each bank update is a read-modify-write of three cycles. A lane requests an
+entry in cycle X, port A reads it on edge X+1, the wrapper registers the read
+data on edge X+2 and port B writes the sum on edge X+3. There is no time for a
+clearing pass, so the first update of each entry in a reduction writes the
+product and skips the read. A lane revisits an entry after 132 cycles in the
+correlation pass and after max(E, 8) cycles in the covariance pass, so never
+while an earlier update of it is in the loop. Lane 1 runs one cycle behind
+lane 0. ``LAG`` takes the peak lag when the peak search ends, and a host access
+to a bank waits until the reduction ends.
 
 2.4 Register port
 -----------------
 
-The register port runs on ``cfg_clk``. A request crosses to the core as a
-toggle through a three-stage synchronizer, with address, data and direction held
-stable by the host, and the acknowledge returns the same way. The register file,
-the status flags and the shadow coefficients sit on the core side on the
-ungated core clock, with clock gates inferred from their write enables. The
-``RATE`` register sits on the cfg side, so a rate switch never depends on the
-clock being switched. The interrupt is the OR of the enabled status flags,
-passed to ``cfg_clk`` through a two-flop synchronizer.
+The register port runs on ``cfg_clk``, and every access, ``RATE`` included, is
+executed in the core. A request crosses to the core as a toggle through a
+three-stage synchronizer, and the core then takes address, data and direction
+from the pins, which the host holds stable. It waits three cycles more, the
+longest that a register-port reset needs to reach it as a synchronous clear,
+and drops the access if that clear arrives. The acknowledge toggle returns
+through a three-stage synchronizer. The register file, the status flags and the
+shadow coefficients sit on the core side on the ungated core clock, with clock
+gates inferred from their write enables.
+
+The ``RATE`` register sits on the cfg side, so a rate switch never depends on
+the clock being switched. The core passes the condition for a rate change
+(``STREAM_EN`` low and ``ACT_IDLE`` high) to ``cfg_clk`` through a two-flop
+synchronizer, and a ``RATE`` write that changes ``RATE_SEL`` takes effect only
+if the condition holds when the write's acknowledge arrives. The interrupt is
+the OR of the enabled status flags, passed to ``cfg_clk`` through a two-flop
+synchronizer.
 
 3 Arithmetic
 ============
@@ -230,6 +286,9 @@ works on the 12-bit sample x12 = xr + j·xi (Q1.11):
    m2 = min(p2 >> 11, 2047)                         |x|^2, Q1.11, 0..2047
    m4 = (m2*m2) >> 11                               |x|^4, Q1.11, 0..2046
 
+The rounding adds 8 and drops four bits, so bits 2:0 of I and Q never reach a
+result, and ``s_axis_tdata[2:0]`` and ``s_axis_tdata[18:16]`` are not read.
+
 The delay line holds x12(n-1) and x12(n-2) of the previously accepted samples.
 It is zero after a core reset and at no other time. Term t with the pair (k, d)
 of Table 3 is formed separately on the real and imaginary parts, with m2 and m4
@@ -253,8 +312,8 @@ Only the active terms t < TERMS_ACT are summed, where TERMS_ACT is the value of
    Q_out  = sat_16(rnd(acc_im, 6))
 
 After reset both coefficient sets hold c_0 = 1024 + j0 and zero for every other
-term, and TERMS_ACT is min(6, NUM_TERMS). With these identity coefficients the
-output is x12 << 4.
+term, and TERMS_ACT is min(6, NUM_TERMS), which is 4 in this build. With these
+identity coefficients the output is x12 << 4.
 
 3.3 Records
 -----------
@@ -297,11 +356,11 @@ away from zero, with the 4-tap Lagrange basis at the nodes -1, 0, 1 and 2:
    L_2(u) = -(u+1)u(u-2)/2
    L_3(u) = (u+1)u(u-1)/6
 
-Table 5 lists the result, and the RTL table is generated from the same
+Table 6 lists the result, and the RTL table is generated from the same
 formula. Every row sums to 1024, and with mu = 0 the filter passes its input,
 g(m) = f(m).
 
-.. table:: Table 5. Filter coefficients
+.. table:: Table 6. Filter coefficients
 
    ==== ====== ====== ====== ======
    mu   h_0    h_1    h_2    h_3
@@ -381,10 +440,10 @@ The window is n = 3..894, 892 samples in 446 pairs. Lane 0 sums n = 3+2p and
 lane 1 sums n = 4+2p, p = 0..445. Entry e of lane 0 is written to address
 128 + e of ``re0`` and ``im0``, and entry e of lane 1 to the same address of
 ``re1`` and ``im1``. The host adds the two lanes. Addresses from 128 + E to 255
-keep what they held. Table 6 gives E and the last address written for each
+keep what they held. Table 7 gives E and the last address written for each
 number of active terms.
 
-.. table:: Table 6. Covariance entries
+.. table:: Table 7. Covariance entries
 
    ============ ===== ===== ===== ===== ===== ===== ===== =====
    T            1     2     3     4     5     6     7     8
@@ -396,12 +455,12 @@ number of active terms.
 4 Memories
 ==========
 
-The block contains the eight SRAMs of Table 7. All are clocked by the core
+The block contains the eight SRAMs of Table 8. All are clocked by the core
 clock, which gives twelve SRAM clock pins. Every signal pin is on the bottom
 edge in Metal2. The wrappers tie the BIST inputs inactive, ``A_DLY`` and
 ``B_DLY`` high and the bit masks to all ones. Reset does not clear the SRAMs.
 
-.. table:: Table 7. SRAMs
+.. table:: Table 8. SRAMs
 
    =========================================== =================================== =============== =================
    Instances                                   Macro                               Size (um)       Use
@@ -424,13 +483,13 @@ valid after edge t+1. Both ports of a bank SRAM use the same clock.
 5.1 Clocks
 ----------
 
-Table 8 gives the clocks. The constraints use the port names as clock names,
+Table 9 gives the clocks. The constraints use the port names as clock names,
 and a combinational generated clock ``core_clk`` may be declared on the switch
 output where the timer needs it. ``clk_a`` and ``clk_b`` come from one source
 with rising edges aligned and are timed as related clocks. ``obs_clk`` and
 ``cfg_clk`` are asynchronous to the core and to each other.
 
-.. table:: Table 8. Clocks
+.. table:: Table 9. Clocks
 
    ============ ================= ================= ================= ===========================================
    Clock        Mode A            Mode B            Scan shift        Drives
@@ -450,13 +509,15 @@ Both ``clk_a`` and ``clk_b`` run in every mode.
 The core root is built from kit cells in this order: the glitch-free switch of
 ``clk_a`` and ``clk_b``, a test mux that selects ``scan_clk`` while
 ``test_mode`` is high, and then the ungated branch and one root gate for each
-gated region. ``obs_clk`` and ``cfg_clk`` each pass a test mux of their own.
-After its test mux ``obs_clk`` splits into an ungated branch, which carries the
-observation reset synchronizer and the synchronizer of the capture enable, and
-the branch behind the observation root gate. Every root gate takes ``scan_en``
-on its test enable. Table 9 lists the branches.
+gated region. The ungated branch ``clk_core_free`` is the output of the test
+mux itself, and the clock tree builder buffers it. ``obs_clk`` and ``cfg_clk``
+each pass a test mux of their own. After its test mux ``obs_clk`` splits into
+an ungated branch, which carries the observation reset synchronizer and the
+synchronizer of the capture enable, and the branch behind the observation root
+gate. Every root gate takes ``scan_en`` on its test enable. Table 10 lists the
+branches.
 
-.. table:: Table 9. Clock branches
+.. table:: Table 10. Clock branches
 
    ================= ========================= =========================================================
    Branch            Source                    Loads
@@ -466,8 +527,9 @@ on its test enable. Table 9 lists the branches.
    ``clk_act``       ``u_gate_act``            actuator after its input stage
    ``clk_rec``       ``u_gate_rec``            capture core side, FIFO read side, record SRAMs
    ``clk_eng``       ``u_gate_eng``            engine, bank SRAMs
-   ``obs_clk_free``  observation test mux      observation reset synchronizer, capture enable
-                                               synchronizer, gate enable register
+   ``obs_clk_free``  observation test mux      observation reset synchronizer, core reset clear,
+                                               capture enable synchronizer, gate enable and
+                                               activity registers
    ``obs_clk_gated`` ``u_gate_obs``            observation input registers, FIFO write side
    ``cfg_clk_root``  cfg test mux              register port cfg side, ``RATE`` register
    ================= ========================= =========================================================
@@ -481,8 +543,9 @@ edge of that side's clock. Each side's first flop samples its own select ANDed
 with the inverted second flop of the other side, and the second flop passes its
 side's clock through an AND gate into a common OR gate. The select of the
 ``clk_b`` side is ``RATE_SEL`` and that of the ``clk_a`` side its inverse. The
-switch flops are cleared directly by ``rst_core_n``, so no core clock runs while
-it is asserted.
+switch flops are cleared by the ``rst_core_n`` pin directly in every mode,
+because the core reset synchronizer runs on the switch output and could never
+release them. No functional core clock runs while ``rst_core_n`` is asserted.
 
 5.3 Rate switch
 ---------------
@@ -492,17 +555,18 @@ only while the stream is closed and the actuator is idle, as the Interface
 Specification states in section 3.3. The old side's enable falls after two
 falling edges of the old clock, and only then does the new side's enable rise,
 after two falling edges of the new clock. The switch therefore completes within
-4 cycles of the slower clock, and the core sees no clock edge during it. In
-netlist simulation no switch in either direction may give a pulse on the switch
-output shorter than half a ``clk_a`` period (4.069 ns).
+4 cycles of the slower clock, and the core sees no clock edge during it. The
+longest switch in simulation took 3.25 cycles of ``clk_b``. In netlist
+simulation no switch in either direction may give a pulse on the switch output
+shorter than half a ``clk_a`` period (4.069 ns).
 
 5.4 Modes
 ---------
 
-The block is closed in the three modes of Table 10 on one layout. In mode A and
+The block is closed in the three modes of Table 11 on one layout. In mode A and
 mode B, case analysis on the switch enables holds the switch on one input.
 
-.. table:: Table 10. Modes
+.. table:: Table 11. Modes
 
    ========== ============= =========== ============ ==================================
    Mode       ``test_mode`` ``scan_en`` ``RATE_SEL`` Core clock
@@ -533,37 +597,45 @@ asynchronously by its own synchronized reset. The other domain's reset reaches
 it only as a synchronous clear. The raw reset of the other domain passes a
 two-flop synchronizer on this side's clock (``u_xrst_*``), so both its
 assertion and its release are synchronized, and it clears the side's handshake
-or pointer flops synchronously. Table 11 lists these clears.
+or pointer flops synchronously. That synchronizer is cleared by the side's own
+reset, so each clear is also active during the side's own reset and for two
+cycles after it. Table 12 lists these clears.
 
-.. table:: Table 11. Cross-domain clears
+.. table:: Table 12. Cross-domain clears
 
    ===================== ============ ============== ====================================================
    Clear                 Domain       From           Clears
    ===================== ============ ============== ====================================================
    ``obs_reset_in_core`` core         ``rst_obs_n``  FIFO read side and its pointer synchronizer, and
                                                      ends a running capture
-   ``core_reset_in_obs`` observation  ``rst_core_n`` FIFO write side and its pointer synchronizer
-   ``cfg_reset_in_core`` core         ``rst_cfg_n``  core side of the register-port handshake
-   ``core_reset_in_cfg`` cfg          ``rst_core_n`` cfg side of the register-port handshake
+   ``core_reset_in_obs`` observation  ``rst_core_n`` FIFO write side and its pointer synchronizer, and
+                                                     holds the observation root gate open
+   ``cfg_reset_in_core`` core         ``rst_cfg_n``  core side of the register-port handshake, and drops
+                                                     a request not yet executed
+   ``core_reset_in_cfg`` cfg          ``rst_core_n`` cfg side of the register-port handshake, and drops
+                                                     the request in flight
    ===================== ============ ============== ====================================================
 
 The toggle and Gray pointer synchronizers have three stages. A value that the
 other side changed by its asynchronous clear is still inside the synchronizer
-when the synchronous clear arrives, so it never reaches the logic behind it. The
-core-side edge detector of the request toggle is cleared synchronously and
-never asynchronously, so a cfg reset alone cannot produce a request. The cfg
-side holds ``cfg_ack`` low and issues no request while either side is in reset.
+when the synchronous clear arrives, so it never reaches the logic behind it.
+The core holds every request three cycles before it executes it, which covers
+the time ``cfg_reset_in_core`` takes to arrive, so a request that a cfg reset
+alone produces is dropped. The acknowledge toggle is cleared only
+synchronously. The cfg side holds ``cfg_ack`` low and issues no request while
+either side is in reset. A request that it dropped on a core reset is issued
+again after the reset, because the host still holds ``cfg_req``.
 
 With ``test_mode`` high every synchronized reset equals its pin through a test
-mux, and the cross-domain clears are held inactive.
+mux, and the cross-domain clears are forced inactive.
 
 6.2 Each reset alone
 --------------------
 
-Table 12 gives what each reset clears and what it leaves. The outcomes seen at
+Table 13 gives what each reset clears and what it leaves. The outcomes seen at
 the ports are given in the Interface Specification, section 6.
 
-.. table:: Table 12. Reset scope
+.. table:: Table 13. Reset scope
 
    ============== ============================================================ ==================================
    Reset          Clears                                                       Leaves
@@ -593,62 +665,76 @@ cycles later.
 
 The outline is a 1.3:1 rectangle, wider east to west, at 52% utilization.
 Utilization is the standard-cell area of the scan-inserted netlist over the
-placeable core, which is the core less the SRAMs and their 20 um halos. Table 13
-derives the outline from the estimated area. The outline is fixed at RTL freeze
-from the measured area, and the measured column is completed then.
+placeable core, which is the core less the SRAMs and their 20 um halos. The
+floorplan derives the core from the measured cell area, and the die adds a
+margin of four rows round it. Table 14 compares the plan's estimate with the
+outline of the first placement, at four terms. These figures follow the RTL
+until RTL freeze, when the outline is fixed.
 
-.. table:: Table 13. Outline
+.. table:: Table 14. Outline
 
-   ======================= =========================== =========================== ==================================
-   Item                    Estimate                    Measured                    Basis
-   ======================= =========================== =========================== ==================================
-   Scan flops              5,000 at 63.5 to 68.9 um2   to be fixed at RTL freeze   ``sg13g2_sdfrbpq_1``,
-                                                                                   ``sg13g2_sdfrbp_1``
-   Other cells             29,000 at 10 to 12 um2      to be fixed at RTL freeze
-   Standard-cell area      650,000 um2                 to be fixed at RTL freeze   range 610,000 to 695,000 um2
-   Placeable core          1,250,000 um2               to be fixed at RTL freeze   area / 0.52
-   SRAMs                   703,946 um2                 703,946 um2                 Table 7
-   Halos                   172,000 um2                 to be fixed at RTL freeze   20 um
-   Core                    2.13 mm2                    to be fixed at RTL freeze   sum
-   Outline                 1,664 x 1,280 um            to be fixed at RTL freeze   1.3:1
-   ======================= =========================== =========================== ==================================
+   ======================= ==================== ========================== =======================================
+   Item                    Estimate             First placement            Basis
+   ======================= ==================== ========================== =======================================
+   Cells                   34,000               40,980                     synthesis, before scan insertion
+   Scan flops              5,000                3,448                      36 more flops stay plain (section 8)
+   Standard-cell area      650,000 um2          571,913 um2                scan inserted, before placement repair
+   Placeable core          1,250,000 um2        1,100,287 um2              area / 0.52, rounded to rows and sites
+   SRAMs                   703,946 um2          703,946 um2                Table 8
+   Halos                   172,000 um2          194,191 um2                20 um, inside the core
+   Core                    2.13 mm2             1.998 mm2                  sum
+   Core outline            1,664 x 1,280 um     1,611.84 x 1,239.84 um     1.300:1
+   Utilization             52%                  51.98%                     as defined above
+   ======================= ==================== ========================== =======================================
+
+The halo area covers the inner and north sides of each column and the
+40 um gap between two pairs, less the free middle of each pin channel. Timing
+repair in the first placement added 5.5% to the cell area.
 
 7.2 Regions
 -----------
 
 The SRAMs stand in facing pairs with their pin edges toward a shared logic
-channel. The upper SRAM of a pair is placed R0, so its pins face down, and the
-lower one MX. The record pairs (``fb0`` over ``fb1``, ``act0`` over ``act1``)
-form a column about 965 um tall flush with the west edge, and the bank pairs
-(``re0`` over ``im0``, ``re1`` over ``im1``) a column about 920 um tall flush
-with the east edge. Each MAC lane sits in its bank pair's channel, and the
-channels keep room for the hold buffers of section 9.6. Table 14 gives the
-regions.
+channel. The lower SRAM of a pair is placed MX and the upper one R0, so the two
+pin edges face each other. Two pairs stand back to back 40 um apart, twice the
+halo, which leaves no rows between them. The record pairs (``fb0`` over
+``fb1``, ``act0`` over ``act1``) form a column of 416.64 x 945.36 um with 70 um
+pin channels in the south-west corner. The bank pairs (``re0`` over ``im0``,
+``re1`` over ``im1``) form a column of 702.83 x 887.88 um with 150 um channels
+in the south-east corner. Table 15 gives the placeable regions of the first
+placement. Their contents are the logic that the data flow brings to each
+region, because placement is not fenced.
 
-.. table:: Table 14. Regions
+.. table:: Table 15. Regions
 
-   =============== ====================================== ========== ==========================================
-   Region          Place                                  Area (um2) Contents
-   =============== ====================================== ========== ==========================================
-   North band      full width above both columns,         524,000    actuator with its stream input at the
-                   1,664 x 315 um                                    west end and output at the east end,
-                                                                     coefficient bank, register port
-   Middle          between the columns, 504 x 930 um      469,000    FIFO, record reader, filter, basis
-                                                                     generator, sequencer, clock root
-   Record channels inside each record pair, about 70 um   58,000     record registers, write muxes, hold
-                                                                     buffers
-   Bank channels   inside each bank pair, about 157 um    221,000    MAC lanes, read registers, hold buffers
-   =============== ====================================== ========== ==========================================
+   =============== ======================================= ========== ==========================================
+   Region          Place                                   Area (um2) Contents
+   =============== ======================================= ========== ==========================================
+   North band      full width, 274 um deep above the       483,966    actuator with its stream input at the
+                   record column and 332 um above the                 west end and output at the east end,
+                   bank column                                        register port
+   Middle          between the columns, 452 x 965 um       436,700    FIFO, record reader, filter, basis
+                                                                      generator, sequencer, clock root
+   Record channels 30 um of rows inside each record pair   24,998     tie cells, buffers and hold buffers
+   Bank channels   110 um of rows inside each bank pair    154,623    MAC lanes, read registers, hold buffers
+   =============== ======================================= ========== ==========================================
 
-The clock switch and the root gates are placed at the centroid of the sinks
-they drive rather than at the north pins.
+Soft blockages keep the placer out of the record channels, because a filled
+record channel overflows at its mouths in global routing. Their rows are left
+to the cells that repair puts next to the SRAM pins, which keeps room for the
+hold buffers of section 9.6. The clock switch and the root gates are placed at
+the centroid of the sinks they drive rather than at the north pins.
 
 7.3 Pins
 --------
 
-Table 15 fixes the pin edges by interface.
+Table 16 fixes the pin edges by interface. The stream pins lie above their SRAM
+column on the west and east edges, and the observation pins lie between the
+two columns on the south edge. Pins are on Metal3 on the west and east edges
+and on Metal2 on the north and south edges. Every port is buffered by an
+``sg13g2_buf_4``.
 
-.. table:: Table 15. Pin edges
+.. table:: Table 16. Pin edges
 
    ===== ================= ==================================================================================
    Edge  Interface         Ports
@@ -665,12 +751,13 @@ Table 15 fixes the pin edges by interface.
 7.4 Power grid
 --------------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails along the rows,
-horizontal Metal5 straps and vertical TopMetal1 straps every 75 um. The block's
-supply pins are the TopMetal1 straps, which the chip feeds from TopMetal2, so
-TopMetal2 is left to chip power. Each SRAM's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) are strapped by Metal5 where they lie in the macro
-periphery.
+Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
+The Metal1 rails along the rows connect straight to vertical TopMetal1 straps,
+2.2 um wide every 75 um. The block's supply pins are the TopMetal1 straps,
+which the chip feeds from TopMetal2, so TopMetal2 is left to chip power. Over
+each SRAM, horizontal Metal5 straps 2 um wide every 20 um cross its Metal4
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and connect them to the
+TopMetal1 straps.
 
 8 Test
 ======
@@ -678,15 +765,19 @@ periphery.
 Eight scan chains run in shift at 25 MHz. Six are in the core domain and one
 each in the observation and cfg domains, so no chain crosses domains. Flops are
 swapped to scan flops after the floorplan and stitched by location after global
-placement. The RTL ties ``scan_out`` low, and the stitched chains drive it.
+placement. The RTL ties ``scan_out`` low, and the stitched chains drive it. In
+the first placement 3,448 flops were swapped. The six core chains hold 490
+flops each but one of 491, the observation chain 465 and the cfg chain 42.
 
-The clock switch flops, both stages of every reset synchronizer and the first
-stage of every other synchronizer stay out of the chains, so no chain ends on a
+The clock switch flops, both stages of every reset synchronizer (the
+cross-domain clear synchronizers included) and the first stage of every other
+synchronizer stay out of the chains, 36 flops in all, so no chain ends on a
 synchronizer's first stage. The reset synchronizers are kept out because a
 shifted 0 in one of them would clear its whole domain. With ``test_mode`` high
-each domain's reset comes from its pin, and every root gate is held open by
-``scan_en`` during shift. A scan shift simulation passes all-zero, all-one and
-alternating patterns through every chain.
+each domain's reset comes from its pin. Every root gate, and every clock gate
+that synthesis infers in the register file, takes ``scan_en`` on its test
+enable, so all of them are open during shift. A scan shift simulation passes
+all-zero, all-one and alternating patterns through every chain.
 
 9 Budgets
 =========
@@ -696,26 +787,33 @@ alternating patterns through every chain.
 
 Setup is met at the slow corner (1.08 V, 125 C) and hold at both the slow and
 the fast corner, with 5% OCV. Setup uncertainty is 3% of each period and hold
-uncertainty 50 ps. Table 16 gives the port budgets in each mode. Input drivers
+uncertainty 50 ps. Table 17 gives the port budgets in each mode. Input drivers
 are ``sg13g2_buf_4`` and output loads 20 fF.
 
-.. table:: Table 16. Port budgets
+.. table:: Table 17. Port budgets
 
    ======================================================================= ========== ========== ==========
    Item                                                                    Mode A     Mode B     Shift
    ======================================================================= ========== ========== ==========
    Core period                                                             8.138 ns   16.276 ns  40 ns
-   Stream input delay, 40% of the core period, from the mean clock arrival 3.255 ns   6.510 ns
-   Stream output delay, 50% of the core period, from the mean arrival      4.069 ns   8.138 ns
-   Observation input delay, 43% of ``obs_clk``, from the clock pin         14.00 ns   27.99 ns
-   Register port input and output delay, from the clock pin                22 ns      22 ns
-   Scan input delay, 40% of ``scan_clk``, from the clock pin                                     16 ns
-   Scan output delay, 50% of ``scan_clk``, from the clock pin                                    20 ns
+   Stream input delay, 40% of the core period, from the mean clock arrival 3.255 ns   6.510 ns   10 ns
+   Stream output delay, 50% of the core period, from the mean arrival      4.069 ns   8.138 ns   10 ns
+   Observation input delay, 43% of ``obs_clk``, from the clock pin         14.00 ns   27.99 ns   10 ns
+   Register port input and output delay, from the clock pin                22 ns      22 ns      10 ns
+   Scan input and output delay of chains 0 to 5, 50% of the core period    4.069 ns   8.138 ns   10 ns
+   Scan input and output delay of chain 6, 50% of ``obs_clk``              16.276 ns  32.552 ns  10 ns
+   Scan input and output delay of chain 7, 50% of ``cfg_clk``              25 ns      25 ns      10 ns
    ======================================================================= ========== ========== ==========
 
-The scan ports take the stream's fractions because the test pad timing is not
-given. In mode B the stream ports are timed against ``clk_b``, which the
-neighbouring blocks receive as well.
+The requirements give no scan port budgets, because the test pad timing is not
+known, so the scan budgets are this specification's own. In mode A and mode B
+the scan ports carry no data, and half the period of each chain's clock, from
+the mean clock arrival of its registers, keeps the chain timed on the
+functional clocks. In shift the tester drives every input
+and strobes every output 10 ns from the ``scan_clk`` edge, taken at the mean
+clock arrival, which leaves 30 ns of the shift cycle inside the block. In mode
+B the stream ports are timed against ``clk_b``, which the neighbouring blocks
+receive as well.
 
 9.2 Core insertion delay
 ------------------------
@@ -724,9 +822,9 @@ The core insertion delay must be at most 2.7 ns at the slow corner, from the
 block pin through the switch, the test mux and a root gate to every register
 and SRAM clock pin, with a skew of at most 0.6 ns. The kit's fanout limit of 8
 binds the tree, which reaches 4,096 sinks in four levels below the root gate's
-buffer. Table 17 gives the budget.
+buffer. Table 18 gives the budget.
 
-.. table:: Table 17. Core insertion delay
+.. table:: Table 18. Core insertion delay
 
    ================================================== ===========
    Segment                                            Budget (ns)
@@ -754,9 +852,9 @@ after it is accepted.
 --------------------
 
 A record must be reduced in at most 32,000 core cycles with six active terms.
-Table 18 gives the phases.
+Table 19 gives the phases.
 
-.. table:: Table 18. Reduction with six terms
+.. table:: Table 19. Reduction with six terms
 
    ========================================================== ==========
    Phase                                                      Cycles
@@ -770,17 +868,24 @@ Table 18 gives the phases.
 
 The covariance pass takes max(E, 8) cycles for each pair. The minimum of 8 keeps
 a lane's visits to one bank address at least 8 cycles apart, longer than the
-read-modify-write loop, for any number of terms. The bound for T active terms is
-therefore 17,156 + 446·max(E, 8) cycles, given in Table 19. The 32,000-cycle
-target applies to six terms only.
+read-modify-write loop of 3 cycles, for any number of terms. The bound for T
+active terms is therefore 17,156 + 446·max(E, 8) cycles. Table 20 gives it with
+the ``CYCLES`` values measured in simulation.
 
-.. table:: Table 19. Reduction bound by active terms
+.. table:: Table 20. Reduction cycles by active terms
 
-   ====== ====== ====== ====== ====== ====== ====== ====== ======
-   T      1      2      3      4      5      6      7      8
-   ====== ====== ====== ====== ====== ====== ====== ====== ======
-   Cycles 20,724 20,724 21,170 23,400 26,076 29,198 32,766 36,780
-   ====== ====== ====== ====== ====== ====== ====== ====== ======
+   ======== ====== ====== ====== ====== ====== ====== ====== ======
+   T        1      2      3      4      5      6      7      8
+   ======== ====== ====== ====== ====== ====== ====== ====== ======
+   Bound    20,724 20,724 21,170 23,400 26,076 29,198 32,766 36,780
+   Measured 20,634 20,634 21,080 23,310 25,986 29,108 32,676 36,690
+   ======== ====== ====== ====== ====== ====== ====== ====== ======
+
+Each measured count is 90 cycles under the bound, because the lane sum, peak
+search, drains and phase changes take 170 cycles together. The counts for five
+to eight terms were measured on a build with eight terms. This build reduces
+with all four of its terms in 23,310 cycles. With seven or eight active terms a
+reduction takes more than 32,000 cycles, so the target is stated for six.
 
 9.5 Idle power
 --------------

@@ -29,6 +29,10 @@ workload = "test=workload,seed=1"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
+# The kit's extra rules are left out of block runs, as at a release of this size
+[decks]
+extra_rules = false
+
 # ==================================================================
 # Modes
 # ==================================================================
@@ -56,7 +60,7 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # ==================================================================
-# Scan port budgets (specification section 7)
+# Scan port budgets (specification section 9.1)
 # ==================================================================
 
 # Scan ports are idle in the functional modes and timed at half a period
