@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# write_sdf.tcl    SDF of a netlist at one corner
+# ------------------------------------------------------------------
+# sta -no_init -exit write_sdf.tcl, with NETLIST, CORNER, SDF and
+# optionally SPEF in the environment
+
+source [file join [file dirname [info script]] corner_libs.tcl]
+
+set netlist $::env(NETLIST)
+set corner  $::env(CORNER)
+set sdf     $::env(SDF)
+set spef    [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+
+if {![file exists $netlist]} {
+    error "netlist $netlist not found"
+}
+
+read_corner_libs $corner
+read_verilog $netlist
+link_design flamingo_dpd
+set_port_conditions
+set source [read_parasitics $spef]
+
+write_sdf -divider . -digits 4 -no_timestamp $sdf
+puts "SDF $sdf written at the $corner corner from $source"

@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------
+# power.tcl    Standard-cell power of one activity window
+# ------------------------------------------------------------------
+# sta -no_init -exit power.tcl, with NETLIST, SAIF, SCOPE and optionally
+# SPEF in the environment
+
+source [file join [file dirname [info script]] .. common corner_libs.tcl]
+
+foreach name {NETLIST SAIF SCOPE} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+foreach file [list $::env(NETLIST) $::env(SAIF)] {
+    if {![file exists $file]} {
+        error "$file not found"
+    }
+}
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+
+read_corner_libs typ
+read_verilog $::env(NETLIST)
+link_design flamingo_dpd
+set_port_conditions
+set source [read_parasitics $spef]
+
+# ==================================================================
+# Mode A
+# ==================================================================
+
+create_clock -name clk_a   -period 8.138  [get_ports clk_a]
+create_clock -name clk_b   -period 16.276 [get_ports clk_b]
+create_clock -name obs_clk -period 32.552 [get_ports obs_clk]
+create_clock -name cfg_clk -period 50.0   [get_ports cfg_clk]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+read_saif -scope $::env(SCOPE) $::env(SAIF)
+puts "POWER parasitics $source"
+report_activity_annotation
+report_power -digits 6

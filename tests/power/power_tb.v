@@ -1,0 +1,291 @@
+// ------------------------------------------------------------------
+// power_tb.v    Idle and full-load workload for power in mode A
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module power_tb;
+
+    localparam real CLK_A_PERIOD = 8.138;
+    localparam real CFG_PERIOD   = 50.0;
+    localparam real OBS_PERIOD   = 32.552;
+
+    // Window times are fixed, because the simulator's activity window is
+    // set on its command line, and tools/checks.mk repeats them.
+    localparam real IDLE_START   = 10000.0;
+    localparam real IDLE_END     = 30000.0;
+    localparam real FULL_START   = 40000.0;
+
+    localparam [11:0] ADDR_ID      = 12'h000;
+    localparam [11:0] ADDR_CTRL    = 12'h001;
+    localparam [11:0] ADDR_COMMAND = 12'h003;
+    localparam [11:0] ADDR_STATUS  = 12'h004;
+    localparam [11:0] ADDR_TERMS   = 12'h006;
+    localparam [11:0] ADDR_DELAY   = 12'h007;
+    localparam [11:0] ADDR_CYCLES  = 12'h009;
+    localparam [11:0] ADDR_SHADOW  = 12'h010;
+
+    reg         clk_a;
+    reg         clk_b;
+    reg         obs_clk;
+    reg         cfg_clk;
+    reg         rst_core_n;
+    reg         rst_obs_n;
+    reg         rst_cfg_n;
+    reg  [31:0] s_axis_tdata;
+    reg         s_axis_tvalid;
+    wire        s_axis_tready;
+    wire [31:0] m_axis_tdata;
+    wire        m_axis_tvalid;
+    reg         obs_valid;
+    reg  [23:0] obs_lane0;
+    reg  [23:0] obs_lane1;
+    reg         cfg_req;
+    reg         cfg_write;
+    reg  [11:0] cfg_addr;
+    reg  [31:0] cfg_wdata;
+    wire        cfg_ack;
+    wire [31:0] cfg_rdata;
+    wire        cfg_irq;
+    wire [7:0]  scan_out;
+
+    flamingo_dpd dut (
+        .clk_a         (clk_a),
+        .clk_b         (clk_b),
+        .obs_clk       (obs_clk),
+        .cfg_clk       (cfg_clk),
+        .scan_clk      (1'b0),
+        .rst_core_n    (rst_core_n),
+        .rst_obs_n     (rst_obs_n),
+        .rst_cfg_n     (rst_cfg_n),
+        .test_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (8'h00),
+        .scan_out      (scan_out),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (1'b1),
+        .obs_valid     (obs_valid),
+        .obs_lane0     (obs_lane0),
+        .obs_lane1     (obs_lane1),
+        .cfg_req       (cfg_req),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack),
+        .cfg_rdata     (cfg_rdata),
+        .cfg_irq       (cfg_irq)
+    );
+
+    // ==================================================================
+    // Clocks
+    // ==================================================================
+
+    initial begin
+        clk_a = 1'b0;
+        clk_b = 1'b0;
+        forever begin
+            #(CLK_A_PERIOD / 2.0);
+            clk_a = 1'b1;
+            clk_b = ~clk_b;
+            #(CLK_A_PERIOD / 2.0);
+            clk_a = 1'b0;
+        end
+    end
+
+    initial begin
+        cfg_clk = 1'b0;
+        #7.0;
+        forever begin
+            #(CFG_PERIOD / 2.0);
+            cfg_clk = ~cfg_clk;
+        end
+    end
+
+    initial begin
+        obs_clk = 1'b0;
+        #3.0;
+        forever begin
+            #(OBS_PERIOD / 2.0);
+            obs_clk = ~obs_clk;
+        end
+    end
+
+    // ==================================================================
+    // Stimulus data
+    // ==================================================================
+
+    // Amplitudes near a third of full scale, as a PA drive would be
+    reg [31:0] stream_state;
+    reg [31:0] obs_state;
+
+    function [31:0] xorshift;
+        input [31:0] value;
+        reg   [31:0] next;
+        begin
+            next     = value ^ (value << 13);
+            next     = next ^ (next >> 17);
+            xorshift = next ^ (next << 5);
+        end
+    endfunction
+
+    function [15:0] sample16;
+        input [31:0] random;
+        begin
+            sample16 = {{3{random[12]}}, random[12:0]};
+        end
+    endfunction
+
+    function [11:0] sample12;
+        input [31:0] random;
+        begin
+            sample12 = {{2{random[9]}}, random[9:0]};
+        end
+    endfunction
+
+    // A new input sample after every handshake
+    always @(posedge clk_a) begin
+        if (s_axis_tvalid && s_axis_tready) begin
+            stream_state <= xorshift(stream_state);
+            s_axis_tdata <= {sample16(xorshift(stream_state) >> 16), sample16(xorshift(stream_state))};
+        end
+    end
+
+    // The feedback receiver runs in both windows
+    always @(posedge obs_clk) begin
+        obs_state <= xorshift(xorshift(obs_state));
+        obs_lane0 <= {sample12(obs_state >> 12), sample12(obs_state)};
+        obs_lane1 <= {sample12(xorshift(obs_state) >> 12), sample12(xorshift(obs_state))};
+    end
+
+    // ==================================================================
+    // Register port
+    // ==================================================================
+
+    integer errors;
+
+    `include "cfg_host.vh"
+
+    task wait_status;
+        input  [7:0]  bit_mask;
+        input  real   limit_ns;
+        output [31:0] status;
+        real          start;
+        begin
+            start = $realtime;
+            reg_read(ADDR_STATUS, status);
+            while ((status[7:0] & bit_mask) == 8'h00 && $realtime - start < limit_ns) begin
+                wait_cfg(40);
+                reg_read(ADDR_STATUS, status);
+            end
+        end
+    endtask
+
+    // ==================================================================
+    // Workload
+    // ==================================================================
+
+    reg [31:0] data;
+    reg [31:0] status;
+    reg [11:0] coef_re;
+    reg [11:0] coef_im;
+    integer    term;
+    real       capture_done_at;
+    real       reduce_done_at;
+
+    initial begin
+        errors        = 0;
+        stream_state  = 32'h1234_5678;
+        obs_state     = 32'h0bad_cafe;
+        s_axis_tdata  = 32'h0;
+        s_axis_tvalid = 1'b0;
+        obs_valid     = 1'b1;
+        obs_lane0     = 24'h0;
+        obs_lane1     = 24'h0;
+        cfg_req       = 1'b0;
+        cfg_write     = 1'b0;
+        cfg_addr      = 12'h0;
+        cfg_wdata     = 32'h0;
+        rst_core_n    = 1'b0;
+        rst_obs_n     = 1'b0;
+        rst_cfg_n     = 1'b0;
+        #400.0;
+        rst_cfg_n  = 1'b1;
+        rst_obs_n  = 1'b1;
+        rst_core_n = 1'b1;
+        wait_cfg(4);
+
+        reg_read(ADDR_ID, data);
+        if (data[31:8] !== 24'h445044) begin
+            $display("ERROR ID reads %08h", data);
+            errors = errors + 1;
+        end
+
+        // Six terms with a mild nonlinearity, delay taps between samples
+        reg_write(ADDR_SHADOW, 32'h0013_03f2);
+        for (term = 1; term < 8; term = term + 1) begin
+            coef_re = 12'hff0 + term;
+            coef_im = 12'h01c - 3 * term;
+            reg_write(ADDR_SHADOW + term, {4'h0, coef_im, 4'h0, coef_re});
+        end
+        reg_write(ADDR_TERMS, 32'd6);
+        reg_write(ADDR_DELAY, 32'h0000_0305);
+        reg_write(ADDR_COMMAND, 32'h1);
+        wait_status(8'h01, 2000.0, status);
+        if (status[7] !== 1'b0) begin
+            $display("ERROR SWAP still pending: STATUS %08h", status);
+            errors = errors + 1;
+        end
+
+        // Idle window with the stream closed and the register port quiet
+        if ($realtime > IDLE_START) begin
+            $display("ERROR set-up ran into the idle window (%.0f ns)", $realtime);
+            errors = errors + 1;
+        end
+        #(IDLE_END - $realtime);
+        $display("RESULT idle_window_ns %.0f %.0f", IDLE_START, IDLE_END);
+        if ($test$plusargs("idle_only")) begin
+            $display("RESULT errors %0d", errors);
+            $finish;
+        end
+
+        // Full-load window, a capture and a reduction under a full-rate stream
+        reg_write(ADDR_CTRL, 32'h1);
+        s_axis_tvalid = 1'b1;
+        #(FULL_START - $realtime);
+
+        reg_write(ADDR_COMMAND, 32'h2);
+        wait_status(8'h0c, 100000.0, status);
+        capture_done_at = $realtime;
+        if (status[2] !== 1'b1 || status[3] !== 1'b0) begin
+            $display("ERROR capture did not end done: STATUS %08h", status);
+            errors = errors + 1;
+        end
+        reg_write(ADDR_STATUS, 32'h0000_000c);
+
+        reg_write(ADDR_COMMAND, 32'h4);
+        wait_status(8'h60, 400000.0, status);
+        reduce_done_at = $realtime;
+        if (status[5] !== 1'b1 || status[6] !== 1'b0) begin
+            $display("ERROR reduction did not end done: STATUS %08h", status);
+            errors = errors + 1;
+        end
+        reg_read(ADDR_CYCLES, data);
+        $display("RESULT full_window_ns %.0f %.0f capture_done_ns %.0f reduction_cycles %0d",
+                 FULL_START, reduce_done_at, capture_done_at, data);
+        $display("RESULT errors %0d", errors);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #600000.0;
+        $display("ERROR watchdog at %.0f ns", $realtime);
+        $display("RESULT errors %0d", errors + 1);
+        $finish;
+    end
+
+endmodule
