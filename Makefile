@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 .PHONY: all signoff early picture vectors ci clean
 
-all: place
+all: final
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -15,8 +15,19 @@ include $(sort $(wildcard tools/*.mk))
 # Sign-off
 # ==================================================================
 
-signoff: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml
+# Every result from the RTL to the GDS and the views, then the sign-off and the project's own
+# checks. All of them run, and any failure fails the target.
+SIGNOFF_CHECKS = check-clock-tree \
+                 $(if $(wildcard tools/checks.mk),check-rate-switch check-scan-shift check-power) \
+                 $(if $(wildcard tools/sim.mk),sim-x)
+
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	exit $$status
 
 # Constraints and placement of the placed DEF, before the clock tree and routing.
 early: $(PLACE_DEF)
@@ -26,12 +37,13 @@ early: $(PLACE_DEF)
 # Layout picture
 # ==================================================================
 
-# From the routed DEF once there is one, else from the placed DEF.
-PICTURE_DEF = $(firstword $(wildcard $(FINAL_DEF)) $(PLACE_DEF))
-
+# From the final DEF once there is one, else from the placed DEF.
 picture: $(PLACE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png \
-	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	@def=$(FINAL_DEF); [ -f $$def ] || def=$(PLACE_DEF); \
+	echo "picture of $$def"; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$def PICTURE_PNG=doc/layout.png \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/picture.log; exit 1; }
 	@ls -l doc/layout.png
 
 # ==================================================================

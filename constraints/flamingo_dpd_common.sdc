@@ -28,6 +28,10 @@ set_timing_derate -late  -net_delay  1.05
 # Port drivers and loads
 # ==================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing models leave the outside driver out, since it would enter every arc of the
+# model and again at the chip level.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load         0.020                         [all_outputs]
 set_max_fanout   8                             [current_design]

@@ -13,6 +13,9 @@ set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Options and commands that only the layout tool of this build offers.
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+
 # ==================================================================
 # Views of the kit
 # ==================================================================
@@ -27,11 +30,12 @@ proc read_kit_views {} {
     read_lef $kit_dir/sg13g2_sram/lef/$bank_master.lef
 }
 
-# Liberty of one corner, slow (1.08 V, 125 C) or fast (1.32 V, -40 C, SRAMs at -55 C).
+# Liberty of one corner: slow (1.08 V, 125 C), typical (1.2 V, 25 C) or fast (1.32 V, -40 C,
+# SRAMs at -55 C).
 proc corner_libraries {corner} {
     global kit_dir record_master bank_master
-    set cell_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-    set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set cell_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     return [list \
         $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
         $kit_dir/sg13g2_sram/lib/${record_master}_$macro_corner.lib \
@@ -54,17 +58,46 @@ proc set_wire_models {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
+# Parasitics of the routed wires by the platform's extraction rules, which hold one model. The
+# timer reads them from the SPEF file.
+proc extract_routed {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 # ==================================================================
 # Modes
 # ==================================================================
 
-# Each mode's constraints, with scan_en free in shift, and one scene of the corner for each mode.
-proc read_modes {corner} {
+# Each mode's constraints, with scan_en free in shift, and one scene for each mode and corner.
+# Behind a built tree the constraints are read a second time, since port budgets count from the
+# registers' mean clock arrival, which a mode can measure only once its scenes exist.
+proc read_modes {corners {tree_built 0}} {
     global modes
     set ::scan_enable_free 1
+    set ::clock_tree_built 0
     foreach mode $modes {
         read_sdc -mode $mode constraints/flamingo_dpd_$mode.sdc
-        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    set_mode mode_a
+    if {$tree_built} {
+        reread_modes
+    }
+}
+
+# The constraints again once the tree is built: clocks become propagated and the port budgets
+# count from the mean arrival of the registers.
+proc reread_modes {} {
+    global modes
+    set ::clock_tree_built 1
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/flamingo_dpd_$mode.sdc
     }
     set_mode mode_a
 }

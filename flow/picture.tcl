@@ -10,11 +10,13 @@ read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and the TopMetal1 straps, since lower metals would hide the placement.
+# Cells, macros and the TopMetal1 straps, since lower metals would hide the placement. Fill
+# cells are left out, since they would cover every row.
 proc draw_picture {} {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Layers/TopMetal1" visible true
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Nets/*" visible true

@@ -151,7 +151,8 @@ proc output_net {inst} {
     return $net
 }
 
-# A port buffer placed at the port, which legalization moves into the rows.
+# A port buffer placed at the port, which legalization moves into the rows. Its name has no
+# brackets: a name with plain brackets is written to SPEF escaped and is then not found there.
 proc port_buffer {name input output bterm} {
     global block buffer_master
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -181,7 +182,7 @@ proc connect_scan_out {index net} {
     set driver_inst [$driver getInst]
     if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} {
         odb::dbInst_destroy $driver_inst
-        clamp_into_core [port_buffer "scan_out_buffer\[$index\]" $net $port_net $bterm]
+        clamp_into_core [port_buffer scan_out_buffer_$index $net $port_net $bterm]
         return
     }
     set input [$driver_inst findITerm A]
@@ -206,7 +207,7 @@ proc connect_scan_in {index first} {
         $bterm connect $port_net
     }
     set net [odb::dbNet_create $block [$block makeNewNetName]]
-    clamp_into_core [port_buffer "scan_in_buffer\[$index\]" $port_net $net $bterm]
+    clamp_into_core [port_buffer scan_in_buffer_$index $port_net $net $bterm]
     connect_pin $first SCD $net
 }
 

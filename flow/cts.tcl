@@ -1,0 +1,191 @@
+# ------------------------------------------------------------------
+# cts.tcl    Clock roots, clock trees and timing repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] flow_lib.tcl]
+set out_dir $build_dir/cts
+file mkdir $out_dir
+
+read_kit_views
+read_corner_libraries slow
+read_corner_libraries fast
+read_db $build_dir/place/$design.odb
+set_wire_models
+read_modes {slow fast}
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==================================================================
+# Clock roots at their sinks
+# ==================================================================
+
+# Register and SRAM clock pins behind a net, traced through buffers, inverters, clock gates
+# and the clock muxes of the RTL.
+proc clock_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set pin    [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        set through ""
+        if {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
+            set through [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
+            set through GCLK
+        } elseif {$master eq "sg13g2_mux2_2" && $pin in {A0 A1} && [string match u_clocking.* [$inst getName]]} {
+            set through X
+        } elseif {[regexp {^sg13g2_(and2|or2)_} $master] && [string match u_clocking.u_core_switch.* [$inst getName]]} {
+            set through X
+        }
+        if {$through ne ""} {
+            set next [[$inst findITerm $through] getNet]
+            if {$next ne "NULL"} {
+                lappend leaves {*}[clock_leaves $next]
+            }
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return $leaves
+}
+
+proc output_net {name pin} {
+    global block
+    return [[[$block findInst $name] findITerm $pin] getNet]
+}
+
+proc centroid {iterms} {
+    set count [llength $iterms]
+    if {$count == 0} {
+        error "cts: a clock root drives no sinks"
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Moves a group of cells so that the first one is centred on the point, keeping their offsets.
+proc move_group {names point} {
+    global block
+    set lead [$block findInst [lindex $names 0]]
+    set box  [$lead getBBox]
+    set dx [expr {round([lindex $point 0] - ([$box xMin] + [$box xMax]) / 2.0)}]
+    set dy [expr {round([lindex $point 1] - ([$box yMin] + [$box yMax]) / 2.0)}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+}
+
+proc place_root {names leaves} {
+    global dbu
+    set point [centroid $leaves]
+    move_group $names $point
+    puts [format "cts: %-36s to %8.1f %8.1f um (%d sinks)" [lindex $names 0] \
+        [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] [llength $leaves]]
+}
+
+# Root gates first: each gate and its buffer go to the centre of the registers they clock.
+foreach gate {act rec eng obs} {
+    set leaves [clock_leaves [output_net u_clocking.u_gate_$gate.u_buf X]]
+    place_root [list u_clocking.u_gate_$gate.u_buf u_clocking.u_gate_$gate.u_icg] $leaves
+}
+
+# The test muxes go to the centre of every sink of their domain. The clock switch drives the
+# core test mux alone and moves with it.
+set core_root {u_clocking.u_core_test_mux.u_mux}
+foreach inst [$block getInsts] {
+    if {[string match u_clocking.u_core_switch.* [$inst getName]]} {
+        lappend core_root [$inst getName]
+    }
+}
+place_root $core_root [clock_leaves [output_net u_clocking.u_core_test_mux.u_mux X]]
+place_root {u_clocking.u_obs_test_mux.u_mux} [clock_leaves [output_net u_clocking.u_obs_test_mux.u_mux X]]
+place_root {u_clocking.u_cfg_test_mux.u_mux} [clock_leaves [output_net u_clocking.u_cfg_test_mux.u_mux X]]
+
+detailed_placement
+
+# The roots stay where they are from here on.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clocking\.(u_core_switch|u_[a-z]+_test_mux|u_gate_[a-z]+)\.} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ==================================================================
+# Clock trees
+# ==================================================================
+
+# The SRAM clock pins are built ahead of the registers, so that the SRAMs' hold of about 1.1 ns
+# at the slow corner is not met by delay cells alone and the record read path gains the lead.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "name =~ *_CLK"]
+foreach mode $modes {
+    set_mode $mode
+    set_clock_latency -0.25 $sram_clock_pins
+}
+set_mode mode_a
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 {*}$::cts_tool_options
+detailed_placement
+foreach mode $modes {
+    set_mode $mode
+    unset_clock_latency $sram_clock_pins
+}
+
+# ==================================================================
+# Timing repair on the built tree
+# ==================================================================
+
+reread_modes
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -verbose \
+    > $out_dir/check_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+
+set report $out_dir/timing.txt
+file delete $report
+set summary {}
+foreach corner {slow fast} {
+    lappend summary {*}[report_mode_timing cts $corner $report]
+}
+set channel [open $out_dir/summary.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+foreach line $summary {
+    puts "timing: $line"
+}
+report_clock_latency -digits 3 >  $out_dir/clocks.txt
+report_clock_skew    -digits 3 >> $out_dir/clocks.txt
+
+write_db      $out_dir/$design.odb
+write_def     $out_dir/$design.def
+write_verilog $out_dir/$design.v
