@@ -12,7 +12,7 @@ DESIGN       := flamingo_dpd
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-FLOW_LIB    := flow/flow_lib.tcl
+FLOW_LIB    := flow/flow_lib.tcl tools/layout_hooks.tcl
 LAYOUT_TOOL := laypnr -exit
 LAYOUT_ENV  := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -20,8 +20,12 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 CTS_DEF       := $(BUILD)/cts/$(DESIGN).def
+ROUTE_DEF     := $(BUILD)/route/$(DESIGN).def
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
+VIEWS_STAMP   := $(BUILD)/views/views.done
+VIEW_CORNERS  := slow typ fast
+LAYPNR_ID      = $(shell laypnr -version 2>&1 | tail -n 1)
 
 # $(call stamp,FILE,INPUTS,EXTRA TEXT): content hash of the inputs, kept if unchanged.
 define stamp
@@ -38,7 +42,7 @@ endef
 
 FORCE:
 
-.PHONY: synth synth-sweep floorplan place cts route gds views ci-flow ci-equiv
+.PHONY: synth synth-sweep floorplan place cts route eco gds views final check-clock-tree ci-flow ci-equiv
 
 # ==================================================================
 # Synthesis
@@ -72,7 +76,7 @@ synth-sweep:
 floorplan: $(FLOORPLAN_DEF)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(shell laypnr -version 2>&1 | tail -n 1))
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYPNR_ID))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 	$(call run,$(BUILD)/floorplan/floorplan.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/floorplan.tcl)
@@ -80,39 +84,90 @@ $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 place: $(PLACE_DEF)
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DEF) $(SDC_FILES) $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl,$(shell laypnr -version 2>&1 | tail -n 1))
+	$(call stamp,$@,$(FLOORPLAN_DEF) $(SDC_FILES) $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl,$(LAYPNR_ID))
 
 $(PLACE_DEF): $(BUILD)/place/inputs.sha
 	$(call run,$(BUILD)/place/place.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/place.tcl)
 	@cat $(BUILD)/place/summary.txt
 
 # ==================================================================
-# Clock tree, routing and views
+# Clock tree, routing and ECO
 # ==================================================================
 
 cts: $(CTS_DEF)
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DEF) FORCE
-	$(call stamp,$@,$(PLACE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/cts.tcl,$(shell laypnr -version 2>&1 | tail -n 1))
+	$(call stamp,$@,$(PLACE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/cts.tcl,$(LAYPNR_ID))
 
 $(CTS_DEF): $(BUILD)/cts/inputs.sha
 	$(call run,$(BUILD)/cts/cts.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/cts.tcl)
+	@cat $(BUILD)/cts/summary.txt
 
-route: $(FINAL_DEF)
+route: $(ROUTE_DEF)
 
-$(BUILD)/final/inputs.sha: $(CTS_DEF) FORCE
-	$(call stamp,$@,$(CTS_DEF) $(SDC_FILES) $(FLOW_LIB) flow/route.tcl,$(shell laypnr -version 2>&1 | tail -n 1))
+$(BUILD)/route/inputs.sha: $(CTS_DEF) FORCE
+	$(call stamp,$@,$(CTS_DEF) $(SDC_FILES) $(FLOW_LIB) flow/route.tcl,$(LAYPNR_ID))
+
+$(ROUTE_DEF): $(BUILD)/route/inputs.sha
+	$(call run,$(BUILD)/route/route.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/route.tcl)
+	@cat $(BUILD)/route/summary.txt
+
+# The ECO stage always runs on the routed design and writes the final one, unchanged when
+# nothing is violated.
+eco: $(FINAL_DEF)
+
+$(BUILD)/final/inputs.sha: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(ROUTE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl,$(LAYPNR_ID))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
-	$(call run,$(BUILD)/final/route.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/route.tcl)
+	$(call run,$(BUILD)/final/eco.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/eco.tcl)
+	@cat $(BUILD)/final/summary.txt
+
+# ==================================================================
+# GDS, views and picture
+# ==================================================================
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.tcl
-	$(call run,$(BUILD)/final/gds.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/gds.tcl)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(call run,$(BUILD)/final/gds.log,$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $(FINAL_GDS))
+	@tail -n 1 $(BUILD)/final/gds.log
 
-views: $(FINAL_GDS) flow/views.tcl
-	$(call run,$(BUILD)/views/views.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/views.tcl)
+# Abstract, netlist and constraints in one session, then each corner's models in a session of its own.
+views: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): $(FINAL_DEF) $(SDC_FILES) $(FLOW_LIB) flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	$(call run,$(BUILD)/views/views.log,env $(LAYOUT_ENV) VIEWS_CORNER= $(LAYOUT_TOOL) flow/views.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views $$corner > $(BUILD)/views/views_$$corner.log"; \
+	    env $(LAYOUT_ENV) VIEWS_CORNER=$$corner $(LAYOUT_TOOL) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(BUILD)/views/views_$$corner.log; echo "failed, log $(BUILD)/views/views_$$corner.log"; exit 1; }; \
+	done
+	@touch $@
+	@ls $(BUILD)/views
+
+final: $(FINAL_GDS) views picture
+
+# ==================================================================
+# Clock tree check
+# ==================================================================
+
+# Core insertion delay and skew of the final layout in modes A and B at both corners, on the
+# views' parasitics where they exist, else extracted by the check itself.
+CLOCK_TREE_DIR = $(BUILD)/checks/clock_tree
+
+check-clock-tree: $(VIEWS_STAMP)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@status=0; \
+	for mode in mode_a mode_b; do for corner in slow fast; do \
+	    log=$(CLOCK_TREE_DIR)/$${mode}_$$corner.log; \
+	    spef=$(BUILD)/views/$(DESIGN)_$$corner.spef; [ -f $$spef ] || spef=; \
+	    CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_MODE=$$mode CLOCK_TREE_CORNER=$$corner CLOCK_TREE_SPEF=$$spef \
+	        openroad -exit -no_init -threads 2 tests/clock_tree/measure.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(clock tree|  |FAIL)' $$log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; echo "check-clock-tree: PASS"
 
 # ==================================================================
 # Checks of the flow
