@@ -59,7 +59,9 @@ vectors:
 
 ci:
 	tests/ci.sh \
-	    "design=signoff run signoff/$(DESIGN).toml --only lock,design,bench" \
+	    "model=python3 model/test_model.py" \
+	    "design=signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff" \
+	    "four-state=$(MAKE) --no-print-directory sim-x" \
 	    "flow=$(MAKE) --no-print-directory ci-flow" \
 	    "equiv=$(MAKE) --no-print-directory ci-equiv" \
 	    "early=$(MAKE) --no-print-directory early"

@@ -50,6 +50,12 @@ proc um {value} {
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
+# Outline frozen at RTL freeze
+if {abs($core_width - 1611.84) > 0.005 || abs($core_height - 1239.84) > 0.005} {
+    fail [format "core %.2f x %.2f um differs from the frozen 1611.84 x 1239.84 um" $core_width $core_height]
+} else {
+    pass "core equals the frozen outline, 1611.84 x 1239.84 um"
+}
 if {abs($aspect - 1.3) > 0.005} {
     fail [format "core %.2f x %.2f um is %.3f:1, not 1.3:1" $core_width $core_height $aspect]
 } else {

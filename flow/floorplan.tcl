@@ -90,9 +90,16 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set sized_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set sized_width  [expr {round($aspect * $sized_height / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze from the frozen netlist's scan-inserted area, which gave
+# exactly these figures. A later netlist keeps it, and the derivation above is only reported.
+set core_width  1611.84
+set core_height 1239.84
 set core_area   [expr {$core_width * $core_height}]
+puts [format "floorplan: area-sized core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+    $sized_width $sized_height $core_width $core_height]
 set final_utilization [expr {$cell_area / ($core_area - $record_blocked - $bank_blocked)}]
 
 if {$core_height < $record_column + $halo + 20 * $row_height} {
