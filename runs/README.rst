@@ -14,10 +14,15 @@ its cause and fix, is in the file named in the last column.
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
    R1     0c81372    synthesis       -0.863    -86.27    n/a       n/a        n/a   1,357,663    ``r1_first_synthesis.rst``
    R2     76cbe04    placement       +0.376    0.000     -0.391    0.099      n/a   592,256      ``r2_placement.rst``
+   R3     78b6b5e    clock tree      +0.396    0.000     +0.100    n/a        n/a   n/a          ``r3_clock_tree.rst``
+   R4     78b6b5e    ECO, routed     +0.537    0.000     +0.104    0          0     629,432      ``r4_route_hold.rst``
+   S1     78b6b5e    sign-off        +0.626    0.000     +0.105    0          0     629,432      ``s1_first_signoff.rst``
+   S2     39275d0    sign-off        +0.626    0.000     +0.105    0          0     629,432      ``s2_signoff_pass.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
-including macros; R2: placed cells without macros). Overflow at placement is the
+including macros; from R2 on: placed cells without macros). Slacks up to R4 are
+the layout tool's own; S1 and S2 are sign-off's, with extracted parasitics. Overflow at placement is the
 placer's final density overflow; global-route overflow is given from the first
 routed run on. Hold before the clock tree is timed with ideal clocks and is
 repaired after it.

@@ -1,0 +1,19 @@
+name,figure,value
+flamingo_dpd,bench_latency_cycles,9
+flamingo_dpd,bench_load_end_ns,226704
+flamingo_dpd,bench_load_start_ns,11354.5
+flamingo_dpd,bench_reduce_cycles,23310
+flamingo_dpd,bench_sample_cycles,2
+flamingo_dpd,cell_area_um2,629432
+flamingo_dpd,core_area_um2,1.99842e+06
+flamingo_dpd,die_area_um2,2.08618e+06
+flamingo_dpd,excepted_endpoints,866
+flamingo_dpd,exceptions,32
+flamingo_dpd,hold_slack_ns,0.104883
+flamingo_dpd,max_delays_ns,92.828
+flamingo_dpd,period_ns,8.138
+flamingo_dpd,power_mw,57.9496
+flamingo_dpd,setup_slack_ns,0.626049
+flamingo_dpd,synth_cells,40972
+flamingo_dpd,timed_endpoints,27770
+flamingo_dpd,wire_length_um,2.36343e+06
