@@ -667,14 +667,15 @@ The outline is a 1.3:1 rectangle, wider east to west, at 52% utilization.
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core, which is the core less the SRAMs and their 20 um halos. The
 floorplan derives the core from the measured cell area, and the die adds a
-margin of four rows round it. Table 14 compares the plan's estimate with the
-outline of the first placement, at four terms. These figures follow the RTL
-until RTL freeze, when the outline is fixed.
+margin of four rows round it. The RTL was frozen at commit dd8ebd1, and the
+outline computed from that netlist is now fixed in the floorplan: a core of
+1,611.84 by 1,239.84 um in a die of 1,642.56 by 1,270.08 um (2.086 mm2).
+Table 14 compares the plan's estimate with the frozen outline, at four terms.
 
 .. table:: Table 14. Outline
 
    ======================= ==================== ========================== =======================================
-   Item                    Estimate             First placement            Basis
+   Item                    Estimate             Frozen                     Basis
    ======================= ==================== ========================== =======================================
    Cells                   34,000               40,980                     synthesis, before scan insertion
    Scan flops              5,000                3,448                      36 more flops stay plain (section 8)

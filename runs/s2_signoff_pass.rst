@@ -28,7 +28,7 @@ Table 1 gives its main figures.
    Latency, sample cycles         9 cycles, 2.000 cycles a sample
    Reduction, four terms          23,310 cycles
    Coverage                       100% lines, 99.8% branches
-   Mutants                        28 of 30, 17 of 20
+   Mutants                        27 of 30, 15 of 20 (90%, 75%)
    ============================== =====================================
 
 The project's own scripts ran on the same layout (``make check-clock-tree
