@@ -93,7 +93,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

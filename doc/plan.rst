@@ -870,8 +870,10 @@ Table 19 gives the phases.
 The covariance pass takes max(E, 8) cycles for each pair. The minimum of 8 keeps
 a lane's visits to one bank address at least 8 cycles apart, longer than the
 read-modify-write loop of 3 cycles, for any number of terms. The bound for T
-active terms is therefore 17,156 + 446·max(E, 8) cycles. Table 20 gives it with
-the ``CYCLES`` values measured in simulation.
+active terms is therefore 17,156 + 446·max(E, 8) cycles. The lane sum, peak
+search, drains and phase changes take exactly 170 cycles together, so
+``CYCLES`` is exactly 17,066 + 446·max(E, 8). Table 20 gives the bound and the
+values measured in simulation, which equal that formula.
 
 .. table:: Table 20. Reduction cycles by active terms
 
@@ -882,8 +884,7 @@ the ``CYCLES`` values measured in simulation.
    Measured 20,634 20,634 21,080 23,310 25,986 29,108 32,676 36,690
    ======== ====== ====== ====== ====== ====== ====== ====== ======
 
-Each measured count is 90 cycles under the bound, because the lane sum, peak
-search, drains and phase changes take 170 cycles together. The counts for five
+Each measured count is 90 cycles under the bound. The counts for five
 to eight terms were measured on a build with eight terms. This build reduces
 with all four of its terms in 23,310 cycles. With seven or eight active terms a
 reduction takes more than 32,000 cycles, so the target is stated for six.

@@ -50,6 +50,7 @@ module flamingo_dpd_tb;
     localparam int  CAPTURE_LIMIT   = 8192;
     localparam int  PA_DELAY        = 40;
     localparam int  ERROR_LIMIT     = 8;
+    localparam int  REDUCE_OVERHEAD = 170;
 
     // ==================================================================
     // Ports
@@ -1179,12 +1180,13 @@ module flamingo_dpd_tb;
     logic [31:0] bank_image [4][256];
     bit          bank_known [256];
 
-    function automatic int reduction_floor(input int terms);
+    // Correlation, covariance and the fixed setup, drain and peak search cycles
+    function automatic int reduction_cycles(input int terms);
         int per_pair;
         per_pair = entry_count(terms);
         if (per_pair < 8)
             per_pair = 8;
-        return 128 * (129 + 3) + 446 * per_pair;
+        return 128 * (129 + 3) + 446 * per_pair + REDUCE_OVERHEAD;
     endfunction
 
     task automatic start_reduction(input int delay0, input int delay1, input int terms);
@@ -1242,15 +1244,13 @@ module flamingo_dpd_tb;
     task automatic check_reduction(input string what, input bit sparse);
         logic [31:0] data;
         logic [31:0] expected;
-        int          floor_cycles;
 
         reg_read(ADDR_LAG, data);
         if (data !== 32'(peak_lag))
             fail($sformatf("%s: LAG %0d, expected %0d", what, data, peak_lag));
         reg_read(ADDR_CYCLES, data);
-        floor_cycles = reduction_floor(int'(terms_reg));
-        if (data < floor_cycles || data > floor_cycles + 260)
-            fail($sformatf("%s: CYCLES %0d outside %0d..%0d", what, data, floor_cycles, floor_cycles + 260));
+        if (data !== 32'(reduction_cycles(int'(terms_reg))))
+            fail($sformatf("%s: CYCLES %0d, expected %0d", what, data, reduction_cycles(int'(terms_reg))));
         reduce_lag    = peak_lag;
         reduce_cycles = data;
 
@@ -1714,12 +1714,17 @@ module flamingo_dpd_tb;
         reg_write(ADDR_BANKS + 12'h05, 32'h1357_9BDF);
         reg_write(12'h00A, 32'hFFFF_FFFF);
         reg_write(12'h0FF, 32'hFFFF_FFFF);
+        reg_write(12'h100, 32'hFFFF_FFFF);
+        reg_write(12'h3FF, 32'hFFFF_FFFF);
         check_registers("register map");
         reg_check(12'h00A, 32'h0, 32'hFFFF_FFFF, "unlisted 0x00A");
         reg_check(12'h00F, 32'h0, 32'hFFFF_FFFF, "unlisted 0x00F");
         reg_check(12'h018, 32'h0, 32'hFFFF_FFFF, "unlisted 0x018");
         reg_check(12'h030, 32'h0, 32'hFFFF_FFFF, "unlisted 0x030");
         reg_check(12'h0FF, 32'h0, 32'hFFFF_FFFF, "unlisted 0x0FF");
+        reg_check(12'h100, 32'h0, 32'hFFFF_FFFF, "unlisted 0x100");
+        reg_check(12'h2C5, 32'h0, 32'hFFFF_FFFF, "unlisted 0x2C5");
+        reg_check(12'h3FF, 32'h0, 32'hFFFF_FFFF, "unlisted 0x3FF");
         reg_write(ADDR_SHADOW + 12'd7, 32'h0FFF_0FFF);
         coef = shadow_coef;
         for (int t = 0; t < num_terms; t++) begin
@@ -1872,6 +1877,7 @@ module flamingo_dpd_tb;
         run_reduction_case("reduce_terms2", 1'b0, 1'b0);
         run_delay_variant(15, 1, 2);
         run_full_scale_case(50);
+        reset_engine_cases(0, 0, num_terms);
         check_registers("few_terms end");
     endtask
 
@@ -1986,6 +1992,62 @@ module flamingo_dpd_tb;
         stop_stream();
     endtask
 
+    // rst_core_n a given time into a bank or record read, whose word must still arrive intact
+    task automatic memory_reset_read(input logic [11:0] addr, input logic [31:0] expected, input real delay);
+        logic [31:0] data;
+        bit          done;
+        reset_at_cycle(0, 1'b1, delay);
+        cfg_access(1'b0, addr, 32'h0, data, done);
+        if (!done)
+            fail($sformatf("read of %03h cut off by rst_core_n", addr));
+        else if (data !== expected)
+            fail($sformatf("read of %03h with rst_core_n %0.1f ns into it returned %08h, expected %08h", addr, delay,
+                           data, expected));
+        wait (reset_pending == 1'b0);
+    endtask
+
+    // A reduction cut by rst_core_n leaves no status, LAG or CYCLES behind
+    task automatic cut_reduction(input int delay0, input int delay1, input int terms, input int cycles,
+                                 input string what);
+        start_reduction(delay0, delay1, terms);
+        wait_core_cycles(cycles);
+        #(real'(random_below(800)) / 100.0);
+        pulse_core_reset(RESET_MIN_NS);
+        check_status(8'h00, 1, what);
+        check_registers(what);
+    endtask
+
+    // The records and banks of the last reduction are held. The cut reductions use its
+    // TERMS, and the clean reduction after them rewrites every entry they touched.
+    task automatic reset_engine_cases(input int delay0, input int delay1, input int terms);
+        int entry;
+        int word;
+
+        // In the correlation pass, so the covariance entries stay as they were
+        cut_reduction(delay0, delay1, terms, 2000 + random_below(12000), "rst_core_n in the correlation pass");
+
+        // Steps shorter than a core cycle over the first three cfg_clk cycles of each read
+        for (int step = 0; step < 20; step++) begin
+            entry = 128 + random_below(entry_count(terms));
+            memory_reset_read(ADDR_BANKS + 12'(step % 4 * 256 + entry), bank_image[step % 4][entry],
+                              20.0 + 7.0 * real'(step));
+        end
+        for (int step = 0; step < 20; step++) begin
+            word = random_below(512);
+            memory_reset_read(ADDR_RECORDS + 12'(step % 4 * 512 + word),
+                              (step % 4 < 2) ? record_fb[2 * word + step % 4] : record_act[2 * word + step % 4 - 2],
+                              20.0 + 7.0 * real'(step));
+        end
+
+        cut_reduction(delay0, delay1, terms, reduction_cycles(terms) - 2000 - random_below(4000),
+                      "rst_core_n in the covariance pass");
+
+        write_irq_en(IRQ_ALL);
+        start_reduction(delay0, delay1, terms);
+        wait_reduction("reduction after rst_core_n");
+        check_reduction("reduction after rst_core_n", 1'b0);
+    endtask
+
     // rst_cfg_n in cfg cycle k of a write or a read; the stream runs on in mode B
     task automatic cfg_reset_sweep(input bit write, input int cycle);
         logic [31:0] data;
@@ -2089,6 +2151,26 @@ module flamingo_dpd_tb;
         stream_samples(20);
         start_capture();
         finish_capture(1'b0, "capture after rst_obs_n");
+        stop_stream();
+        read_records(1'b0);
+        check_records(1'b0);
+
+        // rst_obs_n while obs_clk is stopped in a recording. The next capture is issued
+        // at the release, before obs_clk runs again, and records only later words.
+        start_stream();
+        stream_samples(20);
+        start_capture();
+        wait_core_cycles(600);
+        obs_stopped = 1'b1;
+        wait_core_cycles(40);
+        rst_obs_n = 1'b0;
+        #(RESET_MIN_NS);
+        finish_capture(1'b1, "rst_obs_n with obs_clk stopped");
+        rst_obs_n = 1'b1;
+        start_capture();
+        wait_core_cycles(100);
+        obs_stopped = 1'b0;
+        finish_capture(1'b0, "capture issued at the rst_obs_n release");
         stop_stream();
         read_records(1'b0);
         check_records(1'b0);
@@ -2334,6 +2416,18 @@ module flamingo_dpd_tb;
         start_capture();
         finish_capture(1'b0, "capture after the errors");
         stop_stream();
+
+        // With obs_clk at an eighth of clk_a, each write pointer step reaches the
+        // core long before the next word is written
+        obs_period = 8.0 * clk_period * (1.0 + obs_drift);
+        start_stream();
+        stream_samples(20);
+        start_capture();
+        finish_capture(1'b0, "capture with a slow obs_clk");
+        stop_stream();
+        read_records(1'b0);
+        check_records(1'b0);
+        set_core_view(1'b0);
         check_registers("capture_cases end");
     endtask
 
