@@ -87,9 +87,12 @@ The remaining budgets held when recomputed. Insertion delay comes to about 2.1
 to 2.3 ns with OCV, provided each root gate drives one buffer. The bank read
 path keeps about 2 ns of slack, a 12x12 multiplier stage with scan takes about
 5.6 ns against 7.89 ns, idle power is about 5% of full load, and static IR drop
-is under 1 mV.
+is under 1 mV. Run S3 measured 2.219 ns of insertion delay, idle power of 7.3%
+of full load and 1.23 mV (0.10%) of drop.
 
 The record read path was recomputed at about 0.8 ns of slack. In the first
 placement, with ideal clocks, it was the worst path in ``mode_a`` at -0.137 ns
 before timing repair and +0.376 ns after it. It still closes, but with less
-margin than recomputed, so it is watched through the clock tree.
+margin than recomputed. With the SRAM clock pins 0.2 to 0.3 ns ahead of their
+registers it closes at +0.626 ns in sign-off (run S3), the worst setup path of
+the block.
