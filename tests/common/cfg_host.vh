@@ -1,8 +1,22 @@
 // ------------------------------------------------------------------
-// cfg_host.vh    Register-port host tasks for the netlist benches
+// cfg_host.vh    Register-port host tasks and run end of the benches
 // ------------------------------------------------------------------
-// Included inside a bench module that declares cfg_clk, cfg_req,
-// cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata and errors.
+// Included after dut.vh. The bench sets WATCHDOG_NS, the time limit of
+// its run.
+
+    localparam [11:0] ADDR_ID      = 12'h000;
+    localparam [11:0] ADDR_CTRL    = 12'h001;
+    localparam [11:0] ADDR_RATE    = 12'h002;
+    localparam [11:0] ADDR_COMMAND = 12'h003;
+    localparam [11:0] ADDR_STATUS  = 12'h004;
+    localparam [11:0] ADDR_IRQ_EN  = 12'h005;
+    localparam [11:0] ADDR_TERMS   = 12'h006;
+    localparam [11:0] ADDR_DELAY   = 12'h007;
+    localparam [11:0] ADDR_LAG     = 12'h008;
+    localparam [11:0] ADDR_CYCLES  = 12'h009;
+    localparam [11:0] ADDR_SHADOW  = 12'h010;
+
+    integer errors;
 
     // Request on a falling edge, held until cfg_ack is seen
     task cfg_access;
@@ -60,3 +74,18 @@
                 @(negedge cfg_clk);
         end
     endtask
+
+    task finish_run;
+        begin
+            $display("RESULT errors %0d", errors);
+            $finish;
+        end
+    endtask
+
+    // Watchdog
+    initial begin
+        #(WATCHDOG_NS);
+        $display("ERROR watchdog at %.0f ns", $realtime);
+        $display("RESULT errors %0d", errors + 1);
+        $finish;
+    end

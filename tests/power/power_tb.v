@@ -6,9 +6,9 @@
 
 module power_tb;
 
-    localparam real CLK_A_PERIOD = 8.138;
-    localparam real CFG_PERIOD   = 50.0;
-    localparam real OBS_PERIOD   = 32.552;
+    localparam real CFG_PHASE    = 7.0;
+    localparam real OBS_PHASE    = 3.0;
+    localparam real WATCHDOG_NS  = 600000.0;
 
     // Window times are fixed, because the simulator's activity window is
     // set on its command line, and tools/checks.mk repeats them.
@@ -16,103 +16,8 @@ module power_tb;
     localparam real IDLE_END     = 30000.0;
     localparam real FULL_START   = 40000.0;
 
-    localparam [11:0] ADDR_ID      = 12'h000;
-    localparam [11:0] ADDR_CTRL    = 12'h001;
-    localparam [11:0] ADDR_COMMAND = 12'h003;
-    localparam [11:0] ADDR_STATUS  = 12'h004;
-    localparam [11:0] ADDR_TERMS   = 12'h006;
-    localparam [11:0] ADDR_DELAY   = 12'h007;
-    localparam [11:0] ADDR_CYCLES  = 12'h009;
-    localparam [11:0] ADDR_SHADOW  = 12'h010;
-
-    reg         clk_a;
-    reg         clk_b;
-    reg         obs_clk;
-    reg         cfg_clk;
-    reg         rst_core_n;
-    reg         rst_obs_n;
-    reg         rst_cfg_n;
-    reg  [31:0] s_axis_tdata;
-    reg         s_axis_tvalid;
-    wire        s_axis_tready;
-    wire [31:0] m_axis_tdata;
-    wire        m_axis_tvalid;
-    reg         obs_valid;
-    reg  [23:0] obs_lane0;
-    reg  [23:0] obs_lane1;
-    reg         cfg_req;
-    reg         cfg_write;
-    reg  [11:0] cfg_addr;
-    reg  [31:0] cfg_wdata;
-    wire        cfg_ack;
-    wire [31:0] cfg_rdata;
-    wire        cfg_irq;
-    wire [7:0]  scan_out;
-
-    flamingo_dpd dut (
-        .clk_a         (clk_a),
-        .clk_b         (clk_b),
-        .obs_clk       (obs_clk),
-        .cfg_clk       (cfg_clk),
-        .scan_clk      (1'b0),
-        .rst_core_n    (rst_core_n),
-        .rst_obs_n     (rst_obs_n),
-        .rst_cfg_n     (rst_cfg_n),
-        .test_mode     (1'b0),
-        .scan_en       (1'b0),
-        .scan_in       (8'h00),
-        .scan_out      (scan_out),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (1'b1),
-        .obs_valid     (obs_valid),
-        .obs_lane0     (obs_lane0),
-        .obs_lane1     (obs_lane1),
-        .cfg_req       (cfg_req),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_ack       (cfg_ack),
-        .cfg_rdata     (cfg_rdata),
-        .cfg_irq       (cfg_irq)
-    );
-
-    // ==================================================================
-    // Clocks
-    // ==================================================================
-
-    initial begin
-        clk_a = 1'b0;
-        clk_b = 1'b0;
-        forever begin
-            #(CLK_A_PERIOD / 2.0);
-            clk_a = 1'b1;
-            clk_b = ~clk_b;
-            #(CLK_A_PERIOD / 2.0);
-            clk_a = 1'b0;
-        end
-    end
-
-    initial begin
-        cfg_clk = 1'b0;
-        #7.0;
-        forever begin
-            #(CFG_PERIOD / 2.0);
-            cfg_clk = ~cfg_clk;
-        end
-    end
-
-    initial begin
-        obs_clk = 1'b0;
-        #3.0;
-        forever begin
-            #(OBS_PERIOD / 2.0);
-            obs_clk = ~obs_clk;
-        end
-    end
+    `include "dut.vh"
+    `include "clocks.vh"
 
     // ==================================================================
     // Stimulus data
@@ -165,8 +70,6 @@ module power_tb;
     // Register port
     // ==================================================================
 
-    integer errors;
-
     `include "cfg_host.vh"
 
     task wait_status;
@@ -200,22 +103,10 @@ module power_tb;
         errors        = 0;
         stream_state  = 32'h1234_5678;
         obs_state     = 32'h0bad_cafe;
-        s_axis_tdata  = 32'h0;
-        s_axis_tvalid = 1'b0;
+        quiet_inputs;
         obs_valid     = 1'b1;
-        obs_lane0     = 24'h0;
-        obs_lane1     = 24'h0;
-        cfg_req       = 1'b0;
-        cfg_write     = 1'b0;
-        cfg_addr      = 12'h0;
-        cfg_wdata     = 32'h0;
-        rst_core_n    = 1'b0;
-        rst_obs_n     = 1'b0;
-        rst_cfg_n     = 1'b0;
-        #400.0;
-        rst_cfg_n  = 1'b1;
-        rst_obs_n  = 1'b1;
-        rst_core_n = 1'b1;
+
+        functional_reset;
         wait_cfg(4);
 
         reg_read(ADDR_ID, data);
@@ -247,10 +138,8 @@ module power_tb;
         end
         #(IDLE_END - $realtime);
         $display("RESULT idle_window_ns %.0f %.0f", IDLE_START, IDLE_END);
-        if ($test$plusargs("idle_only")) begin
-            $display("RESULT errors %0d", errors);
-            $finish;
-        end
+        if ($test$plusargs("idle_only"))
+            finish_run;
 
         // Full-load window, a capture and a reduction under a full-rate stream
         reg_write(ADDR_CTRL, 32'h1);
@@ -276,16 +165,7 @@ module power_tb;
         reg_read(ADDR_CYCLES, data);
         $display("RESULT full_window_ns %.0f %.0f capture_done_ns %.0f reduction_cycles %0d",
                  FULL_START, reduce_done_at, capture_done_at, data);
-        $display("RESULT errors %0d", errors);
-        $finish;
-    end
-
-    // Watchdog
-    initial begin
-        #600000.0;
-        $display("ERROR watchdog at %.0f ns", $realtime);
-        $display("RESULT errors %0d", errors + 1);
-        $finish;
+        finish_run;
     end
 
 endmodule

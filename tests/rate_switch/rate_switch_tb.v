@@ -6,110 +6,14 @@
 
 module rate_switch_tb;
 
-    localparam real CLK_A_PERIOD  = 8.138;
-    localparam real CFG_PERIOD    = 50.0;
-    localparam real OBS_PERIOD    = 32.552;
+    localparam real CFG_PHASE     = 3.0;
+    localparam real OBS_PHASE     = 0.0;
+    localparam real WATCHDOG_NS   = 200000.0;
     localparam      SWITCH_PAIRS  = 7;
     localparam      POLL_LIMIT    = 40;
 
-    localparam [11:0] ADDR_ID     = 12'h000;
-    localparam [11:0] ADDR_CTRL   = 12'h001;
-    localparam [11:0] ADDR_RATE   = 12'h002;
-    localparam [11:0] ADDR_STATUS = 12'h004;
-
-    reg         clk_a;
-    reg         clk_b;
-    reg         obs_clk;
-    reg         cfg_clk;
-    reg         scan_clk;
-    reg         rst_core_n;
-    reg         rst_obs_n;
-    reg         rst_cfg_n;
-    reg         test_mode;
-    reg         scan_en;
-    reg  [7:0]  scan_in;
-    wire [7:0]  scan_out;
-    reg  [31:0] s_axis_tdata;
-    reg         s_axis_tvalid;
-    wire        s_axis_tready;
-    wire [31:0] m_axis_tdata;
-    wire        m_axis_tvalid;
-    reg         m_axis_tready;
-    reg         obs_valid;
-    reg  [23:0] obs_lane0;
-    reg  [23:0] obs_lane1;
-    reg         cfg_req;
-    reg         cfg_write;
-    reg  [11:0] cfg_addr;
-    reg  [31:0] cfg_wdata;
-    wire        cfg_ack;
-    wire [31:0] cfg_rdata;
-    wire        cfg_irq;
-
-    flamingo_dpd dut (
-        .clk_a         (clk_a),
-        .clk_b         (clk_b),
-        .obs_clk       (obs_clk),
-        .cfg_clk       (cfg_clk),
-        .scan_clk      (scan_clk),
-        .rst_core_n    (rst_core_n),
-        .rst_obs_n     (rst_obs_n),
-        .rst_cfg_n     (rst_cfg_n),
-        .test_mode     (test_mode),
-        .scan_en       (scan_en),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .obs_valid     (obs_valid),
-        .obs_lane0     (obs_lane0),
-        .obs_lane1     (obs_lane1),
-        .cfg_req       (cfg_req),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_ack       (cfg_ack),
-        .cfg_rdata     (cfg_rdata),
-        .cfg_irq       (cfg_irq)
-    );
-
-    // ==================================================================
-    // Clocks
-    // ==================================================================
-
-    // clk_b toggles on every clk_a rising edge, so rising edges align
-    initial begin
-        clk_a = 1'b0;
-        clk_b = 1'b0;
-        forever begin
-            #(CLK_A_PERIOD / 2.0);
-            clk_a = 1'b1;
-            clk_b = ~clk_b;
-            #(CLK_A_PERIOD / 2.0);
-            clk_a = 1'b0;
-        end
-    end
-
-    initial begin
-        cfg_clk = 1'b0;
-        #3.0;
-        forever begin
-            #(CFG_PERIOD / 2.0);
-            cfg_clk = ~cfg_clk;
-        end
-    end
-
-    initial begin
-        obs_clk = 1'b0;
-        forever begin
-            #(OBS_PERIOD / 2.0);
-            obs_clk = ~obs_clk;
-        end
-    end
+    `include "dut.vh"
+    `include "clocks.vh"
 
     // ==================================================================
     // Pulse monitors
@@ -160,8 +64,6 @@ module rate_switch_tb;
     // ==================================================================
     // Register port
     // ==================================================================
-
-    integer errors;
 
     `include "cfg_host.vh"
 
@@ -232,29 +134,10 @@ module rate_switch_tb;
         switches_to_a = 0;
         period_b_min  = 1.0e9;
         period_a_max  = 0.0;
-        scan_clk      = 1'b0;
-        test_mode     = 1'b0;
-        scan_en       = 1'b0;
-        scan_in       = 8'h00;
-        s_axis_tdata  = 32'h0;
-        s_axis_tvalid = 1'b0;
-        m_axis_tready = 1'b1;
-        obs_valid     = 1'b0;
-        obs_lane0     = 24'h0;
-        obs_lane1     = 24'h0;
-        cfg_req       = 1'b0;
-        cfg_write     = 1'b0;
-        cfg_addr      = 12'h0;
-        cfg_wdata     = 32'h0;
-        rst_core_n    = 1'b0;
-        rst_obs_n     = 1'b0;
-        rst_cfg_n     = 1'b0;
+        quiet_inputs;
 
-        #400.0;
-        rst_cfg_n  = 1'b1;
-        rst_obs_n  = 1'b1;
-        rst_core_n = 1'b1;
-        measuring  = 1'b1;
+        functional_reset;
+        measuring = 1'b1;
 
         // Pulses of the running clk_a before any switch set the static reference
         #100.0;
@@ -296,16 +179,7 @@ module rate_switch_tb;
                    u_mux_monitor.edges, u_mux_monitor.unknown);
         $display("RESULT switches a_to_b %0d b_to_a %0d b_period_ns %.3f a_period_ns %.3f",
                  switches_to_b, switches_to_a, period_b_min, period_a_max);
-        $display("RESULT errors %0d", errors);
-        $finish;
-    end
-
-    // Watchdog
-    initial begin
-        #200000.0;
-        $display("ERROR watchdog at %.0f ns", $realtime);
-        $display("RESULT errors %0d", errors + 1);
-        $finish;
+        finish_run;
     end
 
 endmodule

@@ -12,55 +12,7 @@ module scan_shift_tb;
     // Lengths and inversions traced from the netlist
     `include "chains.vh"
 
-    reg         clk_a;
-    reg         clk_b;
-    reg         obs_clk;
-    reg         cfg_clk;
-    reg         scan_clk;
-    reg         rst_core_n;
-    reg         rst_obs_n;
-    reg         rst_cfg_n;
-    reg         test_mode;
-    reg         scan_en;
-    reg  [7:0]  scan_in;
-    wire [7:0]  scan_out;
-    wire        s_axis_tready;
-    wire [31:0] m_axis_tdata;
-    wire        m_axis_tvalid;
-    wire        cfg_ack;
-    wire [31:0] cfg_rdata;
-    wire        cfg_irq;
-
-    flamingo_dpd dut (
-        .clk_a         (clk_a),
-        .clk_b         (clk_b),
-        .obs_clk       (obs_clk),
-        .cfg_clk       (cfg_clk),
-        .scan_clk      (scan_clk),
-        .rst_core_n    (rst_core_n),
-        .rst_obs_n     (rst_obs_n),
-        .rst_cfg_n     (rst_cfg_n),
-        .test_mode     (test_mode),
-        .scan_en       (scan_en),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out),
-        .s_axis_tdata  (32'h0),
-        .s_axis_tvalid (1'b0),
-        .s_axis_tready (s_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (1'b0),
-        .obs_valid     (1'b0),
-        .obs_lane0     (24'h0),
-        .obs_lane1     (24'h0),
-        .cfg_req       (1'b0),
-        .cfg_write     (1'b0),
-        .cfg_addr      (12'h0),
-        .cfg_wdata     (32'h0),
-        .cfg_ack       (cfg_ack),
-        .cfg_rdata     (cfg_rdata),
-        .cfg_irq       (cfg_irq)
-    );
+    `include "dut.vh"
 
     // ==================================================================
     // Patterns
@@ -147,17 +99,18 @@ module scan_shift_tb;
         cycles = 3 * block + longest + 8;
 
         // Shift mode with resets released
-        clk_a      = 1'b0;
-        clk_b      = 1'b0;
-        obs_clk    = 1'b0;
-        cfg_clk    = 1'b0;
-        scan_clk   = 1'b0;
-        rst_core_n = 1'b1;
-        rst_obs_n  = 1'b1;
-        rst_cfg_n  = 1'b1;
-        test_mode  = 1'b1;
-        scan_en    = 1'b1;
-        scan_in    = 8'h00;
+        quiet_inputs;
+        m_axis_tready = 1'b0;
+        clk_a         = 1'b0;
+        clk_b         = 1'b0;
+        obs_clk       = 1'b0;
+        cfg_clk       = 1'b0;
+        scan_clk      = 1'b0;
+        rst_core_n    = 1'b1;
+        rst_obs_n     = 1'b1;
+        rst_cfg_n     = 1'b1;
+        test_mode     = 1'b1;
+        scan_en       = 1'b1;
         #(SCAN_PERIOD);
 
         // Inputs change and outputs are read at the falling edge, and the
