@@ -100,7 +100,7 @@ check-scan-shift-%:
 	    pick=$(SDF_PICK_$*); \
 	fi; \
 	$(CHECK_SIM) --top scan_shift_tb -sdf $$pick:scan_shift_tb.dut=$$dir/delays.sdf \
-	    -tchk_report $$dir/timing_checks.tsv -I $$dir tests/scan_shift/scan_shift_tb.v \
+	    -tchk_report $$dir/timing_checks.tsv -I $$dir -I tests/common tests/scan_shift/scan_shift_tb.v \
 	    $(SCAN_SHIFT_NETLIST) $(CHECK_MODELS) > $$dir/sim.log 2>&1 \
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL scan_shift $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,scan_shift $*); \
