@@ -244,8 +244,9 @@ from the pins, which the host holds stable. It waits three cycles more, the
 longest that a register-port reset needs to reach it as a synchronous clear,
 and drops the access if that clear arrives. The acknowledge toggle returns
 through a three-stage synchronizer. The register file, the status flags and the
-shadow coefficients sit on the core side on the ungated core clock, with clock
-gates inferred from their write enables.
+shadow coefficients sit on the core side on the ungated core clock as enabled
+registers. Synthesis found none of their enables worth a clock gate, so they
+hold their values through multiplexers.
 
 The ``RATE`` register sits on the cfg side, so a rate switch never depends on
 the clock being switched. The core passes the condition for a rate change
@@ -896,9 +897,11 @@ The idle target counts standard-cell power in mode A with the stream stopped
 and no capture or reduction running. It must be at most 15% of full load, which
 is the sustained stream with a capture and a reduction. In idle the actuator
 after its input stage, the engine, the capture core side and the observation
-branch are stopped at their root gates, and the register file uses inferred
-gates. Only the ungated core and observation branches and the cfg domain then
-toggle, and the estimate is about 5% of full load.
+branch are stopped at their root gates. Only the ungated core and observation
+branches, the register file and the cfg domain then toggle, and the estimate is
+about 5% of full load. The register file keeps its values through enable
+multiplexers rather than inferred clock gates, which synthesis did not find
+worth building; run S3 measured 7.3%.
 
 9.6 Hold into the SRAMs
 -----------------------

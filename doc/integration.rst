@@ -1,0 +1,496 @@
+===============================
+Flamingo-DPD Integration Notes
+===============================
+
+1 Block
+=======
+
+Flamingo-DPD is delivered to chip integration as one hard block,
+``flamingo_dpd``, in IHP SG13G2. It holds the Volterra actuator, the
+observation capture unit and the accumulation engine with their eight SRAMs,
+and it is built with four Volterra terms. The chip places one instance in each
+of its two transmit chains, between the crest-factor block and the DAC
+interface. Behaviour at the ports and registers is given in the Flamingo-DPD
+Interface Specification, and the design in the Flamingo-DPD Specification.
+
+The block is signed off in ``mode_a``, ``mode_b`` and ``shift`` on one layout.
+The figures below come from run S3, a ``make signoff`` from a clean checkout of
+commit 285fe1e, which gave SIGNOFF PASS and in which the project's own checks
+passed on the same layout. Run S3 rebuilt a layout identical to that of the
+run before it.
+
+1.1 Views
+---------
+
+The views are written from the final layout. ``make final`` runs the flow from
+the RTL to the GDS, writes the views and redraws the layout picture of the
+README. ``make views`` writes the views alone and runs the flow first where
+the final layout is missing or out of date. Results land in the build folder
+(``build/``, or the folder given as ``BUILD``), which is not part of the
+repository. Table 1 lists the hand-off files.
+
+.. table:: Table 1. Hand-off files
+
+   ==================================================== ==================================================== ==========
+   File in ``build/``                                   Contents                                             Mode
+   ==================================================== ==================================================== ==========
+   ``final/flamingo_dpd.gds``                           layout with the kit's cell and SRAM layouts merged,  all
+                                                        top cell ``flamingo_dpd``, no metal fill
+   ``final/flamingo_dpd.def``                           routed layout, for flat analysis at chip level       all
+   ``views/flamingo_dpd.lef``                           abstract with size, signal pins, supply straps and   all
+                                                        obstructions
+   ``views/flamingo_dpd.v``                             final netlist with the stitched scan chains          all
+   ``views/flamingo_dpd_power.v``                       the same netlist with supply pins and without        all
+                                                        filler cells, for LVS at chip level
+   ``views/flamingo_dpd_mode_a_{slow,typ,fast}.lib``    timing models of mode A                              ``mode_a``
+   ``views/flamingo_dpd_mode_b_{slow,typ,fast}.lib``    timing models of mode B                              ``mode_b``
+   ``views/flamingo_dpd_{slow,typ,fast}.spef``          parasitics of the routed layout                      all
+   ``views/flamingo_dpd_{mode_a,mode_b,shift}.sdc``     constraints of each mode as applied to the final     each
+                                                        layout
+   ``place/scan_chains.tsv``                            order of the scan chains (chain, domain, position,   ``shift``
+                                                        instance)
+   ==================================================== ==================================================== ==========
+
+The constraint views are self-contained. Their stream and scan budgets refer
+to one register clock pin chosen at the mean clock arrival, which the
+constraint sources in ``constraints/`` compute when they are read. The timing
+models leave out the outside driver, because a model would otherwise count it
+into every arc and the chip counts it again. Table 2 gives the corners of the
+timing models and parasitics.
+
+.. table:: Table 2. Corners
+
+   ======== ======= =========== ===============================
+   Corner   Supply  Temperature Use
+   ======== ======= =========== ===============================
+   ``slow`` 1.08 V  125 C       setup and hold
+   ``typ``  1.20 V  25 C        power
+   ``fast`` 1.32 V  -40 C       hold
+   ======== ======= =========== ===============================
+
+The fast models carry the nominal temperature of the fast SRAM views, -55 C,
+while the standard cells of that corner are characterized at -40 C.
+
+1.2 Rebuilding
+--------------
+
+The repository builds from a clean checkout with the installed tools, which
+are listed with their versions in Tools of flamingo_dpd, section 1. ``make
+final`` took about 3 minutes in run S3, and ``make signoff``, which adds the
+whole sign-off and the project's checks, about 24 minutes. ``make ci`` runs
+the checks of continuous integration, through placement only.
+
+2 Physical
+==========
+
+2.1 Outline and pins
+--------------------
+
+The die is 1,642.56 by 1,270.08 um (2.086 mm2), with its origin at the lower
+left corner. It holds a core of 1,611.84 by 1,239.84 um inside a margin of four
+rows. The record SRAMs stand in a column at the south-west corner and the bank
+SRAMs in a column at the south-east corner, with the actuator in the band above
+them. Signals route inside the block on Metal2 to Metal5, and Metal1 carries
+only cell pins and rails. The LEF obstructs Metal1 to TopMetal1 over the whole
+block, so chip routing can cross the block on TopMetal2 only.
+
+Each signal pin is a 0.20 by 0.72 um shape at the die edge, and each port is
+buffered inside the block by an ``sg13g2_buf_4``. The constraints assume an
+``sg13g2_buf_4`` as the outside driver of each input and 20 fF on each output.
+Table 3 gives the pin edges with the range of pin centres from the LEF.
+
+.. table:: Table 3. Pin edges
+
+   ===== ====== ================================================== ===== ==============================
+   Edge  Layer  Ports                                              Pins  Range of centres (um)
+   ===== ====== ================================================== ===== ==============================
+   West  Metal3 ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,         34    y 988.26 to 1,234.38
+                ``s_axis_tready``
+   East  Metal3 ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,         34    y 947.10 to 1,126.86
+                ``m_axis_tready``
+   South Metal2 ``obs_clk``, ``rst_obs_n``, ``obs_valid``,         51    x 498.24 to 701.76
+                ``obs_lane0[23:0]``, ``obs_lane1[23:0]``
+   North Metal2 ``scan_in[7:0]``                                   8     x 30.72 to 37.44
+   North Metal2 ``clk_a``, ``clk_b``, ``cfg_clk``, ``scan_clk``,   86    x 428.16 to 754.56
+                ``rst_core_n``, ``rst_cfg_n``, ``test_mode``,
+                register port
+   North Metal2 ``scan_en``                                        1     x 835.20
+   North Metal2 ``scan_out[7:0]``                                  8     x 1,308.48 to 1,353.60
+   ===== ====== ================================================== ===== ==============================
+
+The clock pins lie together on the north edge, ``clk_a`` at x 520.32 um and
+``clk_b`` at x 521.28 um. In the GDS the pin shapes are on the pin datatype of
+their layer with a label on the text datatype.
+
+2.2 Supply pins and grid
+------------------------
+
+The block has one supply domain. Its supply pins are the vertical TopMetal1
+straps of the nets ``VDD`` and ``VSS`` named in the LEF, 2.20 um wide and
+repeated every 75 um for each net, so ``VDD`` and ``VSS`` alternate every
+37.5 um. Table 4 gives their positions.
+
+.. table:: Table 4. Supply straps on TopMetal1
+
+   ======= ====== ========================== ===========================
+   Net     Straps First and last centre (um) Extent in y (um)
+   ======= ====== ========================== ===========================
+   ``VDD`` 21     x 71.61 and 1,571.61       14.90 to 1,255.18
+   ``VSS`` 22     x 34.11 and 1,609.11       14.90 to 1,255.59
+   ======= ====== ========================== ===========================
+
+Inside the block the Metal1 rails connect directly to the TopMetal1 straps.
+Metal5 straps over each SRAM connect its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) to the TopMetal1 straps, so the SRAM array supply
+is ``VDD``. TopMetal2 is left to chip power. The chip feeds the block through
+horizontal TopMetal2 straps with vias to the TopMetal1 straps where they cross.
+The block contains filler cells but no decoupling capacitor cells.
+
+The static IR drop may be at most 3% of each rail from the chip supply to
+any cell, and the limit is shared between the chip and the block because their
+drops add. The drop inside the block, from its TopMetal1 straps, was 0.10%
+(1.23 mV) at the workload's power in run S3. The chip grid from the supply to
+the TopMetal1 straps may therefore take at most 2.9% of each rail.
+
+3 Clocks and timing
+===================
+
+3.1 Clocks
+----------
+
+Table 5 gives the clocks at the block pins.
+
+.. table:: Table 5. Clocks
+
+   ============ ================= ================= ================= ===========================================
+   Clock        Mode A            Mode B            Shift             Relation
+   ============ ================= ================= ================= ===========================================
+   ``clk_a``    122.88 MHz, core  running           running           chip clock generator
+   ``clk_b``    running           61.44 MHz, core   running           ``clk_a`` divided by two, rising edges
+                                                                      aligned with those of ``clk_a``
+   ``obs_clk``  30.72 MHz         15.36 MHz         not used          asynchronous, from the observation ADC
+                                                                      interface
+   ``cfg_clk``  20 MHz            20 MHz            not used          asynchronous
+   ``scan_clk`` not used          not used          25 MHz            test pad, every domain root in shift
+   ============ ================= ================= ================= ===========================================
+
+``clk_a`` and ``clk_b`` must come from one source and must both run in every
+mode. The glitch-free switch needs both clocks to change the rate, and it
+needs ``clk_a`` to release the core after ``rst_core_n``. Chip constraints must
+time the two as related clocks, with ``clk_b`` as ``clk_a`` divided by two.
+``obs_clk`` and ``cfg_clk`` are asynchronous to the core clock and to each
+other, and the block synchronizes each crossing between the domains. ``obs_clk``
+must follow the mode, because the block is signed off with the observation
+clock at one quarter of the core clock.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The core insertion delay is the latest arrival from a clock pin through the
+switch, the test mux and a root gate to any register or SRAM clock pin. The
+specification caps it at 2.7 ns at the slow corner, so that the crest-factor
+and DAC neighbours can be balanced with the block, and caps the skew at
+0.6 ns. Table 6 gives the figures of run R3, which the clock tree check
+repeated on the layout of run S3.
+
+.. table:: Table 6. Core insertion delay and skew
+
+   ====== ======= =============== ==========
+   Mode   Corner  Insertion (ns)  Skew (ns)
+   ====== ======= =============== ==========
+   A      slow    2.219           0.345
+   A      fast    0.946           0.155
+   B      slow    2.139           0.345
+   B      fast    0.912           0.155
+   ====== ======= =============== ==========
+
+The twelve SRAM clock pins are built to arrive 0.195 to 0.298 ns ahead of the
+registers that feed them at the slow corner, which gives the SRAM inputs their
+hold time. Most of the skew is this lead. The timing models carry the latency
+of the block's clock paths as clock tree path arcs, so chip timing with the
+models includes it.
+
+3.3 Port budgets
+----------------
+
+Table 7 gives the delays that the chip may take outside each port, set as
+input and output delays. An input delay is the time from the launching clock
+edge to the block pin, and an output delay the time from the block pin to the
+capturing edge. The stream and scan budgets count from the mean clock arrival
+at the block's registers, so the registers of the crest-factor and DAC
+neighbours on the stream should be clocked at the same arrival as the block's.
+The observation and register-port budgets count from the clock pin. The
+minimum delays are 0 ns.
+
+.. table:: Table 7. Port budgets
+
+   ========================= ============================ ========== ========== ========
+   Interface                 Reference                    Mode A     Mode B     Shift
+   ========================= ============================ ========== ========== ========
+   Stream input, 40%         core clock, mean arrival     3.255 ns   6.510 ns   10 ns
+   Stream output, 50%        core clock, mean arrival     4.069 ns   8.138 ns   10 ns
+   Observation input, 43%    ``obs_clk`` pin              14.00 ns   27.99 ns   10 ns
+   Register port in and out  ``cfg_clk`` pin              22 ns      22 ns      10 ns
+   Scan chains 0 to 5        core clock, mean arrival     4.069 ns   8.138 ns   10 ns
+   Scan chain 6              ``obs_clk``, mean arrival    16.276 ns  32.552 ns  10 ns
+   Scan chain 7              ``cfg_clk``, mean arrival    25 ns      25 ns      10 ns
+   ========================= ============================ ========== ========== ========
+
+The stream inputs are ``s_axis_tdata``, ``s_axis_tvalid`` and
+``m_axis_tready``, and the stream outputs ``s_axis_tready``, ``m_axis_tdata``
+and ``m_axis_tvalid``. In mode B the stream ports are timed against ``clk_b``,
+which the neighbours receive as well. In shift the data ports count from the
+mean arrival of ``scan_clk``. The scan ports carry no data in modes A and B,
+and their budgets there keep the chains timed on the functional clocks. The
+resets are asynchronous inputs, and the block bounds their assertion path
+inside to one core period.
+
+3.4 Timing models
+-----------------
+
+The timing models are per mode, because the clock switch passes ``clk_a`` in
+mode A and ``clk_b`` in mode B. A chip timing run must load the model of the
+mode that it times. There is no model of ``shift``, so timing of the scan
+ports at chip level in shift uses the netlist, the parasitics and the shift
+constraints of the block.
+
+4 Resets and operation
+======================
+
+4.1 Resets
+----------
+
+Each reset is asserted asynchronously and may be asserted alone or with the
+others and released in any order. Each must be held low for at least 300 ns
+with the clocks running, which is more than four cycles of ``obs_clk`` in mode
+B. Table 8 gives what each reset does alone, as the Interface Specification
+states in section 6.
+
+.. table:: Table 8. Resets
+
+   ============== ===================================================== ==========================================
+   Reset          While asserted                                        After release
+   ============== ===================================================== ==========================================
+   ``rst_core_n`` ``s_axis_tready`` and ``m_axis_tvalid`` low, samples  registers at reset values, stream closed,
+                  inside lost, a capture or reduction abandoned without core on ``clk_a``, SRAM contents kept
+                  a flag, register accesses wait
+   ``rst_obs_n``  observation words ignored, a running capture ends     the next capture records normally
+                  with ``CAP_ERROR``, stream and registers unaffected
+   ``rst_cfg_n``  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally
+                  host keeps ``cfg_req`` low, core, ``RATE_SEL`` and
+                  stream unaffected
+   ============== ===================================================== ==========================================
+
+``RATE_SEL`` is cleared by ``rst_core_n`` only, so a core reset returns the
+core to ``clk_a`` and a register-port reset never changes the rate. An access
+in progress when ``rst_cfg_n`` is asserted is executed once or not at all, and
+the host repeats it if it needs the result.
+
+4.2 Bring-up
+------------
+
+The stream is opened in this order:
+
+1. Run ``clk_a``, ``clk_b``, ``obs_clk`` and ``cfg_clk`` at the mode A
+   frequencies, with ``test_mode``, ``scan_en`` and ``scan_in`` held low.
+2. Assert ``rst_core_n``, ``rst_obs_n`` and ``rst_cfg_n`` for at least 300 ns,
+   then release them. The switch passes ``clk_a`` after two falling edges of
+   ``clk_a``, and the core leaves reset two core cycles later.
+3. Read ``ID`` (0x000), which returns 0x44504414 in this build.
+4. For mode B, write ``RATE_SEL`` = 1 in ``RATE`` (0x002), read ``RATE`` until
+   ``ACTIVE_B`` is 1, and bring ``obs_clk`` to 15.36 MHz. ``RATE_SEL`` must be
+   set before ``STREAM_EN``, because a rate change is refused while the stream
+   is open.
+5. Write the coefficients to ``COEF_SHADOW`` (0x010 to 0x013) and the number
+   of active terms to ``TERMS`` (0x006), then issue SWAP (``COMMAND``, 0x003,
+   bit 0). Until the first SWAP the active set is the identity, c_0 = 1.0.
+6. Set ``IRQ_EN`` (0x005) for the flags that the host waits on.
+7. Bring the crest-factor and DAC neighbours to the rate of the block, then
+   write ``STREAM_EN`` = 1 in ``CTRL`` (0x001).
+
+The input then accepts at most one sample every two core cycles, and a sample
+leaves 9 cycles after it is accepted when the output is not stalled.
+
+4.3 Rate switch
+---------------
+
+The core clock is changed while the stream is closed:
+
+1. Write ``STREAM_EN`` = 0. One more sample may be accepted in the cycle in
+   which ``STREAM_EN`` falls, and ``s_axis_tready`` is low by the ``cfg_ack``
+   of the write.
+2. Read ``STATUS`` (0x004) until ``ACT_IDLE`` (bit 0) is 1. The samples inside
+   drain to ``m_axis``, so the DAC side must keep taking them.
+3. Write ``RATE`` with the new ``RATE_SEL``. Then read ``RATE`` and check that
+   ``RATE_REFUSED`` (bit 1) is 0. A refused write leaves the rate unchanged,
+   and the flag is cleared by writing 1 to it.
+4. Read ``RATE`` until ``ACTIVE_B`` (bit 2) equals ``RATE_SEL``. The switch
+   takes at most four cycles of the slower clock, and register accesses wait
+   while it runs.
+5. Bring the neighbours and ``obs_clk`` to the new rate, then write
+   ``STREAM_EN`` = 1.
+
+A capture must not run during a switch, because closing the stream ends it
+with ``CAP_ERROR``. A reduction may run, since it pauses while the clock is
+switched and its results are unchanged.
+
+4.4 Capture and reduction
+-------------------------
+
+Table 9 gives the durations that host software can rely on. Register accesses
+count in ``cfg_clk`` cycles and the rest in core cycles.
+
+.. table:: Table 9. Durations
+
+   ============================================== ====================== =============== ===============
+   Step                                           Cycles                 Mode A          Mode B
+   ============================================== ====================== =============== ===============
+   Register access, ``cfg_req`` to ``cfg_ack``    5 to 6 (A), 6 to 7 (B) 250 to 300 ns   300 to 350 ns
+   CAPTURE command to record start, in simulation 21 to 38               0.17 to 0.31 us 0.34 to 0.62 us
+   Actuator record, 1,024 samples at full rate    2,048                  16.7 us         33.3 us
+   Feedback record, 512 lane pairs                2,048                  16.7 us         33.3 us
+   Capture time-out                               8,192                  66.7 us         133.3 us
+   Reduction with four terms                      23,310                 189.7 us        379.4 us
+   ============================================== ====================== =============== ===============
+
+Bank and record accesses take a few core cycles more than a register access.
+The host runs one adaptation step as follows:
+
+1. With the stream running at full rate and the observation lanes valid,
+   clear the W1C flags in ``STATUS`` and write CAPTURE (``COMMAND`` bit 1).
+2. Wait for ``CAP_DONE`` or ``CAP_ERROR``. Both records fill about 2,100 core
+   cycles after the command. ``CAP_ERROR`` ends the capture early for one of
+   the causes in the Interface Specification, section 5.1, such as a stalled
+   stream, and the capture is then repeated.
+3. Write the lane delays to ``DELAY`` (0x007) and, if needed, ``TERMS``, then
+   write REDUCE (``COMMAND`` bit 2). The reduction takes ``TERMS``, ``DELAY0``
+   and ``DELAY1`` when it starts. The stream may keep running.
+4. Wait for ``RED_DONE``. ``CYCLES`` (0x009) reads 17,066 + 446·max(E, 8) with
+   E = T(T+1)/2 + T for T active terms, which is 23,310 for four terms.
+5. Read ``LAG`` (0x008) and the banks ``re0``, ``im0``, ``re1`` and ``im1`` at
+   0x400, 0x500, 0x600 and 0x700 plus the entry. Entries 0 to 127 hold the
+   correlation, and entries 128 to 141 the covariance matrix and the cross
+   vector of four terms. The host adds the two lanes.
+6. Write the new coefficients to ``COEF_SHADOW`` and issue SWAP. No output
+   sample mixes two sets.
+
+A CAPTURE or REDUCE command given while ``CAP_BUSY`` or ``RED_BUSY`` is 1 is
+refused and sets ``CMD_REFUSED``. A bank access waits until a running
+reduction ends, and a record access (0x800 to 0xFFF) until both are 0.
+
+5 Test
+======
+
+Scan shift runs with ``test_mode`` = 1, ``scan_en`` = 1, the three resets held
+high and ``scan_clk`` at 25 MHz. With ``test_mode`` high each domain root runs
+on ``scan_clk`` through its test mux and each synchronized reset follows its
+pin. ``scan_en`` opens the four root clock gates. Each chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and stays within one domain. The flops were
+swapped to scan flops after the floorplan and stitched by location after
+global placement, so the order of each chain follows the layout and is listed
+in ``place/scan_chains.tsv``, position 0 next to ``scan_in[i]``. Table 10
+gives the chains.
+
+.. table:: Table 10. Scan chains
+
+   ======= ============= ========== ====================
+   Chain   Domain        Flops      Root in shift
+   ======= ============= ========== ====================
+   0 to 4  core          490 each   core test mux
+   5       core          491        core test mux
+   6       observation   465        observation test mux
+   7       register port 42         cfg test mux
+   Total                 3,448
+   ======= ============= ========== ====================
+
+The 36 flops that stay out of the chains are the four clock switch flops, both
+stages of every reset synchronizer and the first stage of every other
+synchronizer. A shifted 0 in a reset synchronizer would clear its whole domain.
+The SRAMs are neither in the chains nor under BIST, since their BIST inputs are
+tied inactive. The record SRAMs can be written and read over the register
+port, and the bank SRAMs are written only by a reduction. The scan-shift
+simulation of run S3 passed all-zero, all-one and alternating patterns through
+every chain at the slow and fast corners.
+
+6 Power
+=======
+
+Table 11 gives the power at the typical corner with extracted parasitics, in
+mode A. The sign-off figure covers the workload window of the testbench, and
+the power check runs full load and idle on the routed netlist with its own
+stimulus.
+
+.. table:: Table 11. Power at the typical corner
+
+   ================================================ ========== ========== ========== =====================
+   Condition                                        Cells (mW) SRAMs (mW) Total (mW) Source
+   ================================================ ========== ========== ========== =====================
+   Workload window, stream with capture and         34.89      23.06      57.95      sign-off, S3
+   reduction
+   Full load, stream at full rate with capture and  44.83      25.46      70.29      power check, S3
+   reduction                                                                         layout
+   Idle, stream closed, no capture or reduction     3.27       0.00       3.27       power check, S3
+                                                                                     layout
+   ================================================ ========== ========== ========== =====================
+
+Idle standard-cell power is 7.3% of full load (3.27 mW against 44.83 mW),
+against the specification's limit of 15%. The feedback receiver keeps running
+in the idle window. Table 12 lists the gated clock branches that stop in idle.
+
+.. table:: Table 12. Gated branches
+
+   ================= ================= ========================================== ========================================
+   Branch            Gate              Loads                                      Open while
+   ================= ================= ========================================== ========================================
+   ``clk_act``       ``u_gate_act``    actuator after its input stage             a sample is in flight or held for
+                                                                                  ``m_axis``, or a swap is pending
+   ``clk_rec``       ``u_gate_rec``    capture core side, FIFO read side, record  a capture or reduction runs, or a host
+                                       SRAMs                                      record access is pending
+   ``clk_eng``       ``u_gate_eng``    engine and bank SRAMs                      a reduction runs, or a host bank access
+                                                                                  is pending
+   ``obs_clk_gated`` ``u_gate_obs``    observation input registers, FIFO write    a capture is armed, and during a core
+                                       side                                       reset
+   ================= ================= ========================================== ========================================
+
+The actuator input stage, the register file and the control of the capture
+unit and the engine run on the ungated core branch. The register-port side runs
+on the ungated ``cfg_clk`` root, and the observation reset and enable
+synchronizers on the ungated ``obs_clk`` branch. Power was measured in mode A
+only.
+
+7 Known limitations
+===================
+
+These points are open or were not checked, and an integrator must allow for
+them:
+
+- The block is built with four Volterra terms (``NUM_TERMS`` = 4), so
+  ``TERMS`` ranges from 1 to 4 and ``COEF_SHADOW`` has four entries. The
+  specification's reduction target of 32,000 cycles is stated for six terms and
+  was measured at four, with 23,310 cycles.
+- The shortest raw pulse at the switch output in the rate-switch netlist
+  simulation is 4.056 ns at the slow corner and 4.064 ns at the fast one, and
+  4.036 ns at the test-mux output, against half a ``clk_a`` period of
+  4.069 ns. The running ``clk_a`` is shortened by the same amount on those
+  nets by the rise and fall delays of the cells, and with that distortion
+  added back no pulse is shorter than the running clock's. Read literally, the
+  target is missed by 13 ps and 33 ps, as the Status section of the README
+  states.
+- The SRAMs are black boxes in DRC and LVS. The kit's extra DRC rules and the
+  metal density were not run, and the GDS has no metal fill, so chip-level fill
+  and density checks must cover the block.
+- The three SPEF files hold one extraction, because the layout's extraction
+  rules have a single RC model, and they differ only by rounding. The timing
+  models and the clock tree figures of section 3.2 rest on it. Sign-off
+  extracted its own parasitics with the maximum RC at the slow corner and the
+  minimum at the fast one.
+- ``obs_clk`` must run, and run slower than the core clock, while a capture is
+  requested. A capture with a stopped ``obs_clk`` ends at the time-out with
+  ``CAP_ERROR``.
+- The capture cycle of a scan test (``test_mode`` high, ``scan_en`` low) is
+  neither constrained nor simulated, and no test patterns are delivered.
+  Netlist simulation of shift with the kit's SRAM models reports hold
+  violations against the models' fixed 1.0 ns hold, which static timing with
+  the Liberty hold does not show.
+- The hand-off views are rebuilt by ``make views`` but not compared with
+  committed copies.
