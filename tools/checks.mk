@@ -156,10 +156,16 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
 check-selftest:
 	@rm -rf $(SELFTEST_DIR); mkdir -p $(SELFTEST_DIR)
-	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) $(SELFTEST_DIR)/bad_switch.v
+	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
 	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse" $(SELFTEST_DIR)/rate_switch.log \
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR) \
 	    RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/bad_switch.v
+	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) rising $(SELFTEST_DIR)/rising_switch.v
+	@for corner in $(RATE_SWITCH_CORNERS); do \
+	    tests/common/expect_fail.sh "FAIL rate_switch $$corner: shortest pulse" $(SELFTEST_DIR)/rising_$$corner.log \
+	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/rising \
+	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/rising_switch.v || exit 1; \
+	done
 	@python3 tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace > /dev/null
 	@for fault in sce sync; do \
 	    if [ $$fault = sce ]; then verdict="FAIL scan_shift unit: [0-9]+ faults"; \
