@@ -46,3 +46,6 @@ own scripts on this layout.
 Coverage was 100% of lines and branches and 28 of 30 and 17 of 20 mutants were
 caught. The run took about 24 minutes: 3 for the build, 12 for the sign-off
 and 9 for the scripts.
+
+A run with ``--release`` on the same layout, which allows nothing open, also
+ended ``SIGNOFF PASS flamingo_dpd: 30 passed``.
