@@ -136,3 +136,23 @@ scheme = "qualified"
 from   = ["u_cap.u_fifo_write.entry"]
 to     = ["u_cap.u_record.fb_word_q"]
 reason = "FIFO words are read only behind the synchronized Gray write pointer"
+
+# ==================================================================
+# Faults planted for the design review
+# ==================================================================
+
+[[fault]]
+patch = "tests/faults/input_ignores_backlog.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rate_sel_cfg_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_keeps_stale_words.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_covariance_pair.patch"
+fails = "bench"
