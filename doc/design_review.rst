@@ -75,6 +75,10 @@ flow run or check that covers each.
                                       written back                                            loop of 3 cycles
    ===== ============================ ============================================== ======== ============================================== ======================
 
+DR-2, DR-4, DR-14 and DR-16 are also planted as faults (``tests/faults/``), and
+sign-off's faults check shows the ``stalls``, ``reset_cfg``, ``capture_cases`` and
+``few_terms`` runs failing on them.
+
 RTL simulation clears every flop of a reset at once, so the hazard of DR-12
 cannot be shown failing there. It is covered by the structure of the
 synchronous clears, which the sign-off crossing check examines, and by the reset
