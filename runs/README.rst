@@ -19,6 +19,7 @@ its cause and fix, is in the file named in the last column.
    S1     78b6b5e    sign-off        +0.626    0.000     +0.105    0          0     629,432      ``s1_first_signoff.rst``
    S2     39275d0    sign-off        +0.626    0.000     +0.105    0          0     629,432      ``s2_signoff_pass.rst``
    S3     285fe1e    make signoff    +0.626    0.000     +0.105    0          0     629,432      ``s3_make_signoff.rst``
+   S4     b3ccca8    make signoff    +0.626    0.000     +0.105    0          0     629,432      ``s4_final_signoff.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
