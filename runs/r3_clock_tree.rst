@@ -1,6 +1,6 @@
-=====================================
+======================================
 R3 Clock trees and the SRAM clock lead
-=====================================
+======================================
 
 The first tree balanced the twelve SRAM clock pins with the registers that
 feed them: the SRAM pins arrived at 2.106 ns and their registers at 2.108 to

@@ -1,6 +1,6 @@
-=========================================
+============================================
 R4 Hold buffers at global route, and the ECO
-=========================================
+============================================
 
 The first global route repaired 1,106 hold buffers, far more than the design
 needs. Global-route hold in modes B and shift read -1.64 ns on ``scan_in``:
