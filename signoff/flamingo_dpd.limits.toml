@@ -119,3 +119,13 @@ max    = 14
 [[goal]]
 figure = "bench_sample_cycles"
 max    = 2.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Die of the 1.3:1 core at 52% utilization (core 1,611.84 x 1,239.84 um, four-row margin)
+[[goal]]
+figure = "die_area_um2"
+min    = 2086000
+max    = 2086400
