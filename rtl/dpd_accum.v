@@ -7,6 +7,7 @@ module dpd_accum #(
 ) (
     input  wire        clk,
     input  wire        clk_eng,
+    input  wire        scan_en,
     input  wire        rst_n,
 
     // reduction control
@@ -309,6 +310,7 @@ module dpd_accum #(
 
     dpd_sram_tp256x32 u_re0 (
         .clk     (clk_eng),
+        .scan_en (scan_en),
         .rd_en   (lane0_rd_en),
         .rd_addr (lane0_rd_addr),
         .rdata   (re0_rdata),
@@ -319,6 +321,7 @@ module dpd_accum #(
 
     dpd_sram_tp256x32 u_im0 (
         .clk     (clk_eng),
+        .scan_en (scan_en),
         .rd_en   (lane0_rd_en),
         .rd_addr (lane0_rd_addr),
         .rdata   (im0_rdata),
@@ -329,6 +332,7 @@ module dpd_accum #(
 
     dpd_sram_tp256x32 u_re1 (
         .clk     (clk_eng),
+        .scan_en (scan_en),
         .rd_en   (lane1_rd_en),
         .rd_addr (lane1_rd_addr),
         .rdata   (re1_rdata),
@@ -339,6 +343,7 @@ module dpd_accum #(
 
     dpd_sram_tp256x32 u_im1 (
         .clk     (clk_eng),
+        .scan_en (scan_en),
         .rd_en   (lane1_rd_en),
         .rd_addr (lane1_rd_addr),
         .rdata   (im1_rdata),

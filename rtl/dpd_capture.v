@@ -16,6 +16,7 @@ module dpd_capture (
     // core domain
     input  wire        clk,
     input  wire        clk_rec,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        obs_reset_in_core,
 
@@ -184,39 +185,43 @@ module dpd_capture (
     // ==================================================================
 
     dpd_sram_sp512x32 u_fb0 (
-        .clk   (clk_rec),
-        .en    (sram_en[0]),
-        .we    (sram_we[0]),
-        .addr  (sram_addr[8:0]),
-        .wdata (sram_wdata[31:0]),
-        .rdata (sram_rdata[31:0])
+        .clk     (clk_rec),
+        .scan_en (scan_en),
+        .en      (sram_en[0]),
+        .we      (sram_we[0]),
+        .addr    (sram_addr[8:0]),
+        .wdata   (sram_wdata[31:0]),
+        .rdata   (sram_rdata[31:0])
     );
 
     dpd_sram_sp512x32 u_fb1 (
-        .clk   (clk_rec),
-        .en    (sram_en[1]),
-        .we    (sram_we[1]),
-        .addr  (sram_addr[17:9]),
-        .wdata (sram_wdata[63:32]),
-        .rdata (sram_rdata[63:32])
+        .clk     (clk_rec),
+        .scan_en (scan_en),
+        .en      (sram_en[1]),
+        .we      (sram_we[1]),
+        .addr    (sram_addr[17:9]),
+        .wdata   (sram_wdata[63:32]),
+        .rdata   (sram_rdata[63:32])
     );
 
     dpd_sram_sp512x32 u_act0 (
-        .clk   (clk_rec),
-        .en    (sram_en[2]),
-        .we    (sram_we[2]),
-        .addr  (sram_addr[26:18]),
-        .wdata (sram_wdata[95:64]),
-        .rdata (sram_rdata[95:64])
+        .clk     (clk_rec),
+        .scan_en (scan_en),
+        .en      (sram_en[2]),
+        .we      (sram_we[2]),
+        .addr    (sram_addr[26:18]),
+        .wdata   (sram_wdata[95:64]),
+        .rdata   (sram_rdata[95:64])
     );
 
     dpd_sram_sp512x32 u_act1 (
-        .clk   (clk_rec),
-        .en    (sram_en[3]),
-        .we    (sram_we[3]),
-        .addr  (sram_addr[35:27]),
-        .wdata (sram_wdata[127:96]),
-        .rdata (sram_rdata[127:96])
+        .clk     (clk_rec),
+        .scan_en (scan_en),
+        .en      (sram_en[3]),
+        .we      (sram_we[3]),
+        .addr    (sram_addr[35:27]),
+        .wdata   (sram_wdata[127:96]),
+        .rdata   (sram_rdata[127:96])
     );
 
 endmodule

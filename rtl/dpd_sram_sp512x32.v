@@ -4,6 +4,7 @@
 
 module dpd_sram_sp512x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        en,
     input  wire        we,
     input  wire [8:0]  addr,
@@ -13,13 +14,17 @@ module dpd_sram_sp512x32 (
 
     wire [31:0] dout;
 
+    // No access while scan shifts, since the enable then follows shifted flops and
+    // would read and write at random on scan_clk.
+    wire access = en & ~scan_en;
+
     // ==================================================================
     // Macro
     // ==================================================================
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (en),
+        .A_MEN       (access),
         .A_WEN       (we),
         .A_REN       (~we),
         .A_ADDR      (addr),
@@ -46,7 +51,7 @@ module dpd_sram_sp512x32 (
     reg read_pending;
 
     always @(posedge clk) begin
-        read_pending <= en & ~we;
+        read_pending <= access & ~we;
     end
 
     always @(posedge clk) begin

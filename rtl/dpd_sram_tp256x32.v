@@ -4,6 +4,7 @@
 
 module dpd_sram_tp256x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rd_en,
     input  wire [7:0]  rd_addr,
     output reg  [31:0] rdata,
@@ -14,15 +15,20 @@ module dpd_sram_tp256x32 (
 
     wire [31:0] dout_a;
 
+    // No access while scan shifts, since the enables then follow shifted flops and
+    // would read and write at random on scan_clk.
+    wire rd_access = rd_en & ~scan_en;
+    wire wr_access = wr_en & ~scan_en;
+
     // ==================================================================
     // Macro: port A reads, port B writes
     // ==================================================================
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (rd_en),
+        .A_MEN       (rd_access),
         .A_WEN       (1'b0),
-        .A_REN       (rd_en),
+        .A_REN       (rd_access),
         .A_ADDR      (rd_addr),
         .A_DIN       (32'd0),
         .A_DLY       (1'b1),
@@ -37,8 +43,8 @@ module dpd_sram_tp256x32 (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (wr_en),
-        .B_WEN       (wr_en),
+        .B_MEN       (wr_access),
+        .B_WEN       (wr_access),
         .B_REN       (1'b0),
         .B_ADDR      (wr_addr),
         .B_DIN       (wdata),
@@ -64,7 +70,7 @@ module dpd_sram_tp256x32 (
     reg read_pending;
 
     always @(posedge clk) begin
-        read_pending <= rd_en;
+        read_pending <= rd_access;
     end
 
     always @(posedge clk) begin

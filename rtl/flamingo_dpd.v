@@ -251,6 +251,7 @@ module flamingo_dpd #(
         .obs_clk_en        (obs_clk_en),
         .clk               (clk_core_free),
         .clk_rec           (clk_rec),
+        .scan_en           (scan_en),
         .rst_n             (rst_core_sync_n),
         .obs_reset_in_core (obs_reset_in_core),
         .capture_cmd       (capture_cmd),
@@ -287,6 +288,7 @@ module flamingo_dpd #(
     ) u_acc (
         .clk        (clk_core_free),
         .clk_eng    (clk_eng),
+        .scan_en    (scan_en),
         .rst_n      (rst_core_sync_n),
         .reduce_cmd (reduce_cmd),
         .terms      (terms),
