@@ -63,8 +63,10 @@ constraint, floorplan and scan scripts find them by these names.
    ===================== ================================================ ==========================================
    Wrapper               Contents                                         Use
    ===================== ================================================ ==========================================
-   ``dpd_sram_sp512x32`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (``u_sram``) record SRAM, registered read data
-   ``dpd_sram_tp256x32`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (``u_sram``) bank SRAM, port A reads, port B writes
+   ``dpd_sram_sp512x32`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (``u_sram``) record SRAM, registered read data, no
+                                                                          access while ``scan_en`` is high
+   ``dpd_sram_tp256x32`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (``u_sram``) bank SRAM, port A reads, port B writes,
+                                                                          no access while ``scan_en`` is high
    ``dpd_clock_gate``    ``sg13g2_slgcp_1`` driving one ``sg13g2_buf_8``  root gate, ``scan_en`` on its test enable
    ``dpd_clock_mux``     one ``sg13g2_mux2_2``                            test mux of a clock root
    ``dpd_clock_switch``  four ``sg13g2_dfrbpq_1`` on inverted clocks,     glitch-free switch of ``clk_a`` and
@@ -668,8 +670,9 @@ The outline is a 1.3:1 rectangle, wider east to west, at 52% utilization.
 Utilization is the standard-cell area of the scan-inserted netlist over the
 placeable core, which is the core less the SRAMs and their 20 um halos. The
 floorplan derives the core from the measured cell area, and the die adds a
-margin of four rows round it. The RTL was frozen at commit dd8ebd1, and the
-outline computed from that netlist is now fixed in the floorplan: a core of
+margin of four rows round it. The RTL was frozen at commit 5c0f08b, the first
+commit that holds the whole RTL with its clocking, cell wrappers and register
+port, and the outline computed from that netlist is now fixed in the floorplan: a core of
 1,611.84 by 1,239.84 um in a die of 1,642.56 by 1,270.08 um (2.086 mm2).
 Table 14 compares the plan's estimate with the frozen outline, at four terms.
 
@@ -689,6 +692,19 @@ Table 14 compares the plan's estimate with the frozen outline, at four terms.
    Utilization             52%                  51.98%                     as defined above
    ======================= ==================== ========================== =======================================
 
+Changes to the RTL after the freeze need a reason from a report, a review or a
+failing test. Table 15 lists them. Neither changes the outline.
+
+.. table:: Table 15. Changes after the freeze
+
+   ========= ================================================ ================================================
+   Commit    Change                                           Reason
+   ========= ================================================ ================================================
+   e9d309f   every SRAM enable is held inactive while         in the scan-shift simulation of run S4 the SRAM
+             ``scan_en`` is high                              enables followed shifted flops, so the SRAMs
+                                                              read and wrote at random on ``scan_clk``
+   ========= ================================================ ================================================
+
 The halo area covers the inner and north sides of each column and the
 40 um gap between two pairs, less the free middle of each pin channel. Timing
 repair in the first placement added 5.5% to the cell area.
@@ -703,11 +719,11 @@ halo, which leaves no rows between them. The record pairs (``fb0`` over
 ``fb1``, ``act0`` over ``act1``) form a column of 416.64 x 945.36 um with 70 um
 pin channels in the south-west corner. The bank pairs (``re0`` over ``im0``,
 ``re1`` over ``im1``) form a column of 702.83 x 887.88 um with 150 um channels
-in the south-east corner. Table 15 gives the placeable regions of the first
+in the south-east corner. Table 16 gives the placeable regions of the first
 placement. Their contents are the logic that the data flow brings to each
 region, because placement is not fenced.
 
-.. table:: Table 15. Regions
+.. table:: Table 16. Regions
 
    =============== ======================================= ========== ==========================================
    Region          Place                                   Area (um2) Contents
@@ -730,13 +746,13 @@ the centroid of the sinks they drive rather than at the north pins.
 7.3 Pins
 --------
 
-Table 16 fixes the pin edges by interface. The stream pins lie above their SRAM
+Table 17 fixes the pin edges by interface. The stream pins lie above their SRAM
 column on the west and east edges, and the observation pins lie between the
 two columns on the south edge. Pins are on Metal3 on the west and east edges
 and on Metal2 on the north and south edges. Every port is buffered by an
 ``sg13g2_buf_4``.
 
-.. table:: Table 16. Pin edges
+.. table:: Table 17. Pin edges
 
    ===== ================= ==================================================================================
    Edge  Interface         Ports
@@ -789,10 +805,10 @@ all-zero, all-one and alternating patterns through every chain.
 
 Setup is met at the slow corner (1.08 V, 125 C) and hold at both the slow and
 the fast corner, with 5% OCV. Setup uncertainty is 3% of each period and hold
-uncertainty 50 ps. Table 17 gives the port budgets in each mode. Input drivers
+uncertainty 50 ps. Table 18 gives the port budgets in each mode. Input drivers
 are ``sg13g2_buf_4`` and output loads 20 fF.
 
-.. table:: Table 17. Port budgets
+.. table:: Table 18. Port budgets
 
    ======================================================================= ========== ========== ==========
    Item                                                                    Mode A     Mode B     Shift
@@ -824,9 +840,9 @@ The core insertion delay must be at most 2.7 ns at the slow corner, from the
 block pin through the switch, the test mux and a root gate to every register
 and SRAM clock pin, with a skew of at most 0.6 ns. The kit's fanout limit of 8
 binds the tree, which reaches 4,096 sinks in four levels below the root gate's
-buffer. Table 18 gives the budget.
+buffer. Table 19 gives the budget.
 
-.. table:: Table 18. Core insertion delay
+.. table:: Table 19. Core insertion delay
 
    ================================================== ===========
    Segment                                            Budget (ns)
@@ -854,9 +870,9 @@ after it is accepted.
 --------------------
 
 A record must be reduced in at most 32,000 core cycles with six active terms.
-Table 19 gives the phases.
+Table 20 gives the phases.
 
-.. table:: Table 19. Reduction with six terms
+.. table:: Table 20. Reduction with six terms
 
    ========================================================== ==========
    Phase                                                      Cycles
@@ -873,10 +889,10 @@ a lane's visits to one bank address at least 8 cycles apart, longer than the
 read-modify-write loop of 3 cycles, for any number of terms. The bound for T
 active terms is therefore 17,156 + 446·max(E, 8) cycles. The lane sum, peak
 search, drains and phase changes take exactly 170 cycles together, so
-``CYCLES`` is exactly 17,066 + 446·max(E, 8). Table 20 gives the bound and the
+``CYCLES`` is exactly 17,066 + 446·max(E, 8). Table 21 gives the bound and the
 values measured in simulation, which equal that formula.
 
-.. table:: Table 20. Reduction cycles by active terms
+.. table:: Table 21. Reduction cycles by active terms
 
    ======== ====== ====== ====== ====== ====== ====== ====== ======
    T        1      2      3      4      5      6      7      8
