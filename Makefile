@@ -5,7 +5,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all signoff early picture vectors ci clean
+.PHONY: all signoff drc-extra early picture vectors ci clean
 
 all: final
 
@@ -24,10 +24,15 @@ SIGNOFF_CHECKS = check-clock-tree \
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory drc-extra || { status=1; echo "signoff: drc-extra failed"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status
+
+# DRC of the final layout with the kit's extra rules, which the main configuration leaves out.
+drc-extra: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules
 
 # Constraints and placement of the placed DEF, before the clock tree and routing.
 early: $(PLACE_DEF)
