@@ -297,9 +297,9 @@ if {$unconnected == 0} {
 # ==================================================================
 
 set domain_roots {
-    u_clocking.u_core_test_mux.u_mux core
-    u_clocking.u_obs_test_mux.u_mux  obs
-    u_clocking.u_cfg_test_mux.u_mux  cfg
+    u_clocking.u_core_test_mux.u_out core
+    u_clocking.u_obs_test_mux.u_out  obs
+    u_clocking.u_cfg_test_mux.u_out  cfg
 }
 set chain_domains {core core core core core core obs cfg}
 

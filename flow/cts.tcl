@@ -23,7 +23,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==================================================================
 
 # Register and SRAM clock pins behind a net, traced through buffers, inverters, clock gates
-# and the clock muxes of the RTL.
+# and the NAND gates of the clock switch and test muxes.
 proc clock_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -38,10 +38,9 @@ proc clock_leaves {net} {
             set through [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
         } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK"} {
             set through GCLK
-        } elseif {$master eq "sg13g2_mux2_2" && $pin in {A0 A1} && [string match u_clocking.* [$inst getName]]} {
-            set through X
-        } elseif {[regexp {^sg13g2_(and2|or2)_} $master] && [string match u_clocking.u_core_switch.* [$inst getName]]} {
-            set through X
+        } elseif {[regexp {^sg13g2_nand2_} $master]
+                  && [regexp {^u_clocking\.(u_core_switch|u_[a-z]+_test_mux)\.} [$inst getName]]} {
+            set through Y
         }
         if {$through ne ""} {
             set next [[$inst findITerm $through] getNet]
@@ -104,17 +103,51 @@ foreach gate {act rec eng obs} {
     place_root [list u_clocking.u_gate_$gate.u_buf u_clocking.u_gate_$gate.u_icg] $leaves
 }
 
-# The test muxes go to the centre of every sink of their domain. The clock switch drives the
-# core test mux alone and moves with it.
-set core_root {u_clocking.u_core_test_mux.u_mux}
-foreach inst [$block getInsts] {
-    if {[string match u_clocking.u_core_switch.* [$inst getName]]} {
-        lappend core_root [$inst getName]
+# Sets rows of cells side by side, the first row centred on the point and each further row
+# one row lower. Detailed placement legalizes them afterwards.
+proc place_rows {rows point} {
+    global block dbu
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set first [lindex $rows 0]
+    set width 0
+    foreach name $first {
+        incr width [[[$block findInst $name] getMaster] getWidth]
     }
+    set y [expr {round([lindex $point 1])}]
+    foreach names $rows {
+        set x [expr {round([lindex $point 0] - $width / 2.0)}]
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "cts: no clock root cell $name"
+            }
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+            incr x [[$inst getMaster] getWidth]
+        }
+        incr y [expr {-$row_height}]
+    }
+    puts [format "cts: %-36s to %8.1f %8.1f um" [lindex $first end] \
+        [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
 }
-place_root $core_root [clock_leaves [output_net u_clocking.u_core_test_mux.u_mux X]]
-place_root {u_clocking.u_obs_test_mux.u_mux} [clock_leaves [output_net u_clocking.u_obs_test_mux.u_mux X]]
-place_root {u_clocking.u_cfg_test_mux.u_mux} [clock_leaves [output_net u_clocking.u_cfg_test_mux.u_mux X]]
+
+# The test muxes go to the centre of every sink of their domain. Each clock edge leaves one
+# NAND gate of a pair rising and the other falling, and the two cancel only while their loads
+# match, so the gates on the clk_a path sit in one row in path order with short nets between
+# them. The switch flops and the select and scan inputs go on the rows below.
+set switch u_clocking.u_core_switch
+set mux    u_clocking.u_core_test_mux
+place_rows [list \
+    [list $switch.u_a_nand $switch.u_out $mux.u_in0_nand $mux.u_out] \
+    [list $switch.u_b_nand $switch.u_a_inv $switch.u_b_inv $mux.u_in1_nand $mux.u_select_inv] \
+    [list $switch.u_a_sync1 $switch.u_a_sync2] \
+    [list $switch.u_b_sync1 $switch.u_b_sync2]] \
+    [centroid [clock_leaves [output_net $mux.u_out Y]]]
+foreach domain {obs cfg} {
+    set mux u_clocking.u_${domain}_test_mux
+    place_rows [list [list $mux.u_in0_nand $mux.u_out] [list $mux.u_in1_nand $mux.u_select_inv]] \
+        [centroid [clock_leaves [output_net $mux.u_out Y]]]
+}
 
 detailed_placement
 

@@ -218,6 +218,24 @@ source [file join [file dirname [info script]] pdn.tcl]
 # ports under case analysis are buffered too.
 buffer_ports -buffer_cell sg13g2_buf_4
 
+# The clock switch inputs take an sg13g2_buf_8 instead. Loaded by the root of the flop-side
+# tree, an sg13g2_buf_4 rose about 30 ps slower than it fell at the slow corner, and that
+# difference shortened the high phase of the core clock by as much.
+set clock_port_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+foreach port {clk_a clk_b} {
+    set swapped 0
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+            $inst swapMaster $clock_port_buffer
+            incr swapped
+        }
+    }
+    if {$swapped != 1} {
+        error "floorplan: $swapped port buffers on $port, expected one"
+    }
+}
+
 # Clock switch, test muxes, root gates and synchronizer stages stay as the RTL places them.
 # They are marked after the port buffers, which cannot go in front of an untouchable cell.
 foreach inst [$block getInsts] {

@@ -9,9 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Each domain root is the output of its test mux. Chains 0 to 5 take the core, 6 the observation
 # side and 7 the register port, as the constraints time them.
 set domain_roots {
-    core u_clocking.u_core_test_mux.u_mux
-    obs  u_clocking.u_obs_test_mux.u_mux
-    cfg  u_clocking.u_cfg_test_mux.u_mux
+    core u_clocking.u_core_test_mux.u_out
+    obs  u_clocking.u_obs_test_mux.u_out
+    cfg  u_clocking.u_cfg_test_mux.u_out
 }
 set domain_chains {
     core {0 1 2 3 4 5}

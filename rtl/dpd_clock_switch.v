@@ -17,8 +17,8 @@ module dpd_clock_switch (
     wire a_sync2_q;
     wire b_sync1_q;
     wire b_sync2_q;
-    wire a_gated;
-    wire b_gated;
+    wire a_gated_n;
+    wire b_gated_n;
 
     // A side may start only after the other side's enable has fallen
     wire a_want = ~select_b & ~b_sync2_q;
@@ -48,10 +48,12 @@ module dpd_clock_switch (
         .Q       (a_sync2_q)
     );
 
-    sg13g2_and2_1 u_a_and (
-        .A (clk_a),
-        .B (a_sync2_q),
-        .X (a_gated)
+    // Clock on B: of the pin and size choices this one came nearest equal rise and fall
+    // delay from the clk_a pin to u_out at both the slow and the fast corner.
+    sg13g2_nand2_2 u_a_nand (
+        .A (a_sync2_q),
+        .B (clk_a),
+        .Y (a_gated_n)
     );
 
     // ==================================================================
@@ -77,20 +79,21 @@ module dpd_clock_switch (
         .Q       (b_sync2_q)
     );
 
-    sg13g2_and2_1 u_b_and (
-        .A (clk_b),
-        .B (b_sync2_q),
-        .X (b_gated)
+    sg13g2_nand2_2 u_b_nand (
+        .A (b_sync2_q),
+        .B (clk_b),
+        .Y (b_gated_n)
     );
 
     // ==================================================================
     // Output
     // ==================================================================
 
-    sg13g2_or2_1 u_or (
-        .A (a_gated),
-        .B (b_gated),
-        .X (clk_out)
+    // Two inverting stages, so each clock edge passes one rising and one falling output
+    sg13g2_nand2_1 u_out (
+        .A (b_gated_n),
+        .B (a_gated_n),
+        .Y (clk_out)
     );
 
     assign active_b = b_sync2_q;

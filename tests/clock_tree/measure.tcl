@@ -86,11 +86,11 @@ proc measure {} {
 
     # Register and SRAM clock pins behind the core test mux, through the tree's buffers and
     # inverters and the root gates.
-    set root [$block findInst u_clocking.u_core_test_mux.u_mux]
+    set root [$block findInst u_clocking.u_core_test_mux.u_out]
     if {$root eq "NULL"} {
-        error "no core test mux u_clocking.u_core_test_mux.u_mux in $def"
+        error "no core test mux u_clocking.u_core_test_mux.u_out in $def"
     }
-    set pending [list [[$root findITerm X] getNet]]
+    set pending [list [[$root findITerm Y] getNet]]
     set sinks {}
     while {[llength $pending]} {
         set net [lindex $pending 0]
