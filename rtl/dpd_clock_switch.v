@@ -41,9 +41,11 @@ module dpd_clock_switch (
         .Q       (a_sync1_q)
     );
 
+    // The enable itself is cleared by its first stage on the next falling edge, not by the
+    // reset pin, so a reset asserted while the clock is high never cuts a pulse short.
     sg13g2_dfrbpq_1 u_a_sync2 (
         .CLK     (clk_a_n),
-        .RESET_B (rst_n),
+        .RESET_B (1'b1),
         .D       (a_sync1_q),
         .Q       (a_sync2_q)
     );
@@ -74,7 +76,7 @@ module dpd_clock_switch (
 
     sg13g2_dfrbpq_1 u_b_sync2 (
         .CLK     (clk_b_n),
-        .RESET_B (rst_n),
+        .RESET_B (1'b1),
         .D       (b_sync1_q),
         .Q       (b_sync2_q)
     );
