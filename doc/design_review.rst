@@ -8,7 +8,8 @@ Flamingo-DPD Design Review
 The architecture plan of Flamingo-DPD was reviewed before design work, against
 the requirements alone. Concrete cases were worked through it, and its area,
 timing, clock and power budgets were recomputed. A second review of the revised
-plan found DR-12 to DR-16. Every finding held, and its fix is part of the
+plan found DR-12 to DR-16, and a review of the rebuilt clock switch DR-17 to
+DR-20. Every finding held, and its fix is part of the
 Flamingo-DPD Specification. Table 1 lists the findings with the testbench run,
 flow run or check that covers each.
 
@@ -73,7 +74,30 @@ flow run or check that covers each.
    DR-16 Accumulation loses updates   with ``TERMS`` = 1 a lane revisits an entry 2  medium   at least 8 cycles per sample pair in the       ``few_terms``
          with few terms               cycles later, before its read-modify-write has          covariance pass, against a read-modify-write
                                       written back                                            loop of 3 cycles
+   DR-17 Bad-switch netlist of the    the rate-switch selftest still looks for the   medium   the selftest script finds the NAND2 gating     ``check-selftest``
+         selftest not built           AND gates of the old switch and stops before            cells and rewires the pin that carries the
+                                      any check runs                                          enable
+   DR-18 Rate-switch probes name the  the check probes the OR and mux2 outputs,      medium   probes take the NAND2 output cells of the      ``check-rate-switch``
+         old cells                    which the rebuilt netlist lacks, so the check           switch and the test mux
+                                      cannot run
+   DR-19 Reset cuts a clock pulse     ``rst_core_n`` falls 0.1 ns after a rising     medium   enable flops released from the reset pin and   ``check-rate-switch``
+         short                        edge of the selected clock, the enables clear           cleared by their first stage on the next       (reset phases)
+                                      at once and the switch output pulse lasts               falling edge (specification section 5.2)
+                                      0.12 ns (slow), below the SRAMs' minimum
+                                      pulse width, and in mode B the reset is a
+                                      switch to ``clk_a``
+   DR-20 Specification describes the  section 5.2 and the wrapper table still named  low      specification updated with the rebuilt cells   this document set
+         old switch                   the AND-OR switch and the mux2 test mux                 and the changes after the freeze
    ===== ============================ ============================================== ======== ============================================== ======================
+
+DR-17 to DR-20 come from a review of the clock switch and test muxes after they
+were rebuilt from NAND2 stages. The review swept select changes over one
+``clk_b`` period in 0.05 ns steps in both directions at the slow and fast
+corners, with no pulse shorter than the running clock's own, no overlap of the
+two enables and no deadlock. A change of ``test_mode`` while clocks run reaches
+the NAND2 test mux through its select and the inverted select, which leaves
+both inputs of the output gate high for 70 ps (slow). No pulse resulted, and
+``test_mode`` is static in every mode by the Interface Specification.
 
 DR-2, DR-4, DR-14 and DR-16 are also planted as faults (``tests/faults/``), and
 sign-off's faults check shows the ``stalls``, ``reset_cfg``, ``capture_cases`` and

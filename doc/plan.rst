@@ -68,9 +68,9 @@ constraint, floorplan and scan scripts find them by these names.
    ``dpd_sram_tp256x32`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (``u_sram``) bank SRAM, port A reads, port B writes,
                                                                           no access while ``scan_en`` is high
    ``dpd_clock_gate``    ``sg13g2_slgcp_1`` driving one ``sg13g2_buf_8``  root gate, ``scan_en`` on its test enable
-   ``dpd_clock_mux``     one ``sg13g2_mux2_2``                            test mux of a clock root
+   ``dpd_clock_mux``     three ``sg13g2_nand2`` and an ``sg13g2_inv_1``   test mux of a clock root
    ``dpd_clock_switch``  four ``sg13g2_dfrbpq_1`` on inverted clocks,     glitch-free switch of ``clk_a`` and
-                         ``sg13g2_and2_1``, ``sg13g2_or2_1``              ``clk_b``
+                         three ``sg13g2_nand2``                           ``clk_b``
    ``dpd_sync``          two or three ``sg13g2_dfrbpq_1``                 synchronizer of a level
    ``dpd_reset_sync``    two ``sg13g2_dfrbpq_1`` and a test mux           reset synchronizer
    ===================== ================================================ ==========================================
@@ -543,12 +543,19 @@ logic has ended, because a gated flop holds its value when the gate closes.
 
 The switch has two synchronizing flops on each side, clocked on the falling
 edge of that side's clock. Each side's first flop samples its own select ANDed
-with the inverted second flop of the other side, and the second flop passes its
-side's clock through an AND gate into a common OR gate. The select of the
-``clk_b`` side is ``RATE_SEL`` and that of the ``clk_a`` side its inverse. The
-switch flops are cleared by the ``rst_core_n`` pin directly in every mode,
-because the core reset synchronizer runs on the switch output and could never
-release them. No functional core clock runs while ``rst_core_n`` is asserted.
+with the inverted second flop of the other side. The second flop is the side's
+enable, which a NAND2 combines with the side's clock, and a NAND2 of the two
+sides gives the switch output. The select of the ``clk_b`` side is
+``RATE_SEL`` and that of the ``clk_a`` side its inverse. Each clock edge thus
+passes one rising and one falling NAND2 output, and the test muxes are built
+the same way from NAND2 cells, so that the rise and fall delays from the clock
+pin nearly cancel and the duty cycle is kept. The first flop of each side is
+cleared by the ``rst_core_n`` pin directly in every mode, because the core
+reset synchronizer runs on the switch output and could never release it. The
+enable flop has no reset and takes the cleared value on the next falling edge
+of its own clock, so a reset asserted while the selected clock is high lets
+that pulse end normally. No functional core clock runs from one cycle of the
+selected clock after ``rst_core_n`` is asserted.
 
 5.3 Rate switch
 ---------------
@@ -560,8 +567,9 @@ falling edges of the old clock, and only then does the new side's enable rise,
 after two falling edges of the new clock. The switch therefore completes within
 4 cycles of the slower clock, and the core sees no clock edge during it. The
 longest switch in simulation took 3.25 cycles of ``clk_b``. In netlist
-simulation no switch in either direction may give a pulse on the switch output
-shorter than half a ``clk_a`` period (4.069 ns).
+simulation no switch in either direction, and no assertion of ``rst_core_n``,
+may give a pulse on the switch output shorter than half a ``clk_a`` period
+(4.069 ns).
 
 5.4 Modes
 ---------
@@ -693,7 +701,7 @@ Table 14 compares the plan's estimate with the frozen outline, at four terms.
    ======================= ==================== ========================== =======================================
 
 Changes to the RTL after the freeze need a reason from a report, a review or a
-failing test. Table 15 lists them. Neither changes the outline.
+failing test. Table 15 lists them. None changes the outline.
 
 .. table:: Table 15. Changes after the freeze
 
@@ -703,6 +711,12 @@ failing test. Table 15 lists them. Neither changes the outline.
    e9d309f   every SRAM enable is held inactive while         in the scan-shift simulation of run S4 the SRAM
              ``scan_en`` is high                              enables followed shifted flops, so the SRAMs
                                                               read and wrote at random on ``scan_clk``
+   b156ffe   clock switch and test muxes built from NAND2     on the S4 layout the shortest switch output
+             stages, ``clk_a`` and ``clk_b`` port buffers     pulse was 4.056 ns against 4.069 ns, from
+             ``sg13g2_buf_8``                                 unequal rise and fall delays of the AND-OR
+                                                              switch and the mux2 test mux
+   7d7f352   switch enable flops released from the reset      a reset asserted while the selected clock was
+             pin (section 5.2)                                high cut that pulse to 0.12 ns (DR-19)
    ========= ================================================ ================================================
 
 The halo area covers the inner and north sides of each column and the
