@@ -14,71 +14,113 @@ interface. Behaviour at the ports and registers is given in the Flamingo-DPD
 Interface Specification, and the design in the Flamingo-DPD Specification.
 
 The block is signed off in ``mode_a``, ``mode_b`` and ``shift`` on one layout.
-The figures below come from run S3, a ``make signoff`` from a clean checkout of
-commit 285fe1e, which gave SIGNOFF PASS and in which the project's own checks
-passed on the same layout. Run S3 rebuilt a layout identical to that of the
-run before it.
+Unless a figure names another run, it comes from run S4, a ``make signoff``
+from a clean checkout of commit b3ccca8, which gave SIGNOFF PASS and in which
+the project's own checks passed on the same layout. Runs S2, S3 and S4 built
+the same layout.
 
 1.1 Views
 ---------
 
-The views are written from the final layout. ``make final`` runs the flow from
+Every view is written from the final layout. ``make final`` runs the flow from
 the RTL to the GDS, writes the views and redraws the layout picture of the
-README. ``make views`` writes the views alone and runs the flow first where
-the final layout is missing or out of date. Results land in the build folder
+README. ``make views`` writes the views alone and runs the flow first where the
+final layout is missing or out of date. It writes the abstract, the netlists
+and the constraints in one session, then the parasitics and timing models of
+each corner in a session of its own, because with several corners loaded a
+model takes the slow corner's delays. Results land in the build folder
 (``build/``, or the folder given as ``BUILD``), which is not part of the
-repository. Table 1 lists the hand-off files.
+repository. Table 1 lists the hand-off files and how each is built.
 
 .. table:: Table 1. Hand-off files
 
-   ==================================================== ==================================================== ==========
-   File in ``build/``                                   Contents                                             Mode
-   ==================================================== ==================================================== ==========
-   ``final/flamingo_dpd.gds``                           layout with the kit's cell and SRAM layouts merged,  all
-                                                        top cell ``flamingo_dpd``, no metal fill
-   ``final/flamingo_dpd.def``                           routed layout, for flat analysis at chip level       all
-   ``views/flamingo_dpd.lef``                           abstract with size, signal pins, supply straps and   all
-                                                        obstructions
-   ``views/flamingo_dpd.v``                             final netlist with the stitched scan chains          all
-   ``views/flamingo_dpd_power.v``                       the same netlist with supply pins and without        all
-                                                        filler cells, for LVS at chip level
-   ``views/flamingo_dpd_mode_a_{slow,typ,fast}.lib``    timing models of mode A                              ``mode_a``
-   ``views/flamingo_dpd_mode_b_{slow,typ,fast}.lib``    timing models of mode B                              ``mode_b``
-   ``views/flamingo_dpd_{slow,typ,fast}.spef``          parasitics of the routed layout                      all
-   ``views/flamingo_dpd_{mode_a,mode_b,shift}.sdc``     constraints of each mode as applied to the final     each
-                                                        layout
-   ``place/scan_chains.tsv``                            order of the scan chains (chain, domain, position,   ``shift``
-                                                        instance)
-   ==================================================== ==================================================== ==========
+   ================================================== ============================================= ========== ================================
+   File in ``build/``                                 Contents                                      Mode       Built by
+   ================================================== ============================================= ========== ================================
+   ``final/flamingo_dpd.gds``                         layout with the kit's cell and SRAM layouts   all        ``make gds``, from the final DEF
+                                                      merged, top cell ``flamingo_dpd``, no metal
+                                                      fill
+   ``final/flamingo_dpd.def``                         routed layout, for flat analysis at chip      all        ECO stage of the flow
+                                                      level
+   ``views/flamingo_dpd.lef``                         abstract with size, signal pins, supply       all        ``make views``, first session
+                                                      straps and obstructions
+   ``views/flamingo_dpd.v``                           final netlist with the stitched scan chains   all        ``make views``, first session
+   ``views/flamingo_dpd_power.v``                     the same netlist with supply pins and         all        ``make views``, first session
+                                                      without filler cells, for LVS at chip level
+   ``views/flamingo_dpd_{mode_a,mode_b,shift}.sdc``   constraints of each mode as applied to the    each       ``make views``, first session
+                                                      final layout, standing alone
+   ``views/flamingo_dpd_{slow,typ,fast}.spef``        parasitics of the routed layout               all        ``make views``, corner session
+   ``views/flamingo_dpd_mode_a_{slow,typ,fast}.lib``  timing models of mode A                       ``mode_a`` ``make views``, corner session
+   ``views/flamingo_dpd_mode_b_{slow,typ,fast}.lib``  timing models of mode B                       ``mode_b`` ``make views``, corner session
+   ``views/flamingo_dpd_shift_{slow,typ,fast}.lib``   timing models of scan shift                   ``shift``  ``make views``, corner session
+   ``place/scan_chains.tsv``                          order of the scan chains (chain, domain,      ``shift``  scan stitching in placement
+                                                      position, instance)
+   ================================================== ============================================= ========== ================================
 
-The constraint views are self-contained. Their stream and scan budgets refer
-to one register clock pin chosen at the mean clock arrival, which the
-constraint sources in ``constraints/`` compute when they are read. The timing
-models leave out the outside driver, because a model would otherwise count it
-into every arc and the chip counts it again. Table 2 gives the corners of the
-timing models and parasitics.
+The folder ``views/`` of the repository holds committed copies of the LEF, the
+nine timing models and the three constraint files. ``make views-commit``
+copies them from the build. Each carries a comment line naming ``make views``
+and the script that wrote it, and sign-off fails when one differs from the
+views just built. The
+netlists, parasitics and GDS are built and never committed.
+
+Each constraint file stands alone. It sources no file and holds no path of
+the build machine and no variable, and ``make views`` fails otherwise. The
+clocks, case analysis, port budgets and exceptions are grouped under comments
+that give their reasons. The stream and scan budgets refer to one register
+clock pin chosen at the mean clock arrival of its domain, measured on the
+extracted layout at the slow corner. Read into a fresh timing session with the
+final netlist and the slow parasitics, the three files gave the same worst
+setup and hold slack as the constraint sources in mode A and in shift, and
+16 ps more setup slack in mode B, where the pin chosen differs by that much
+from the mean. The timing models leave out the outside driver, because a model
+would otherwise count it into every arc and the chip counts it again.
+
+1.2 Corners
+-----------
+
+Table 2 gives the corners of the timing models and parasitics.
 
 .. table:: Table 2. Corners
 
-   ======== ======= =========== ===============================
-   Corner   Supply  Temperature Use
-   ======== ======= =========== ===============================
-   ``slow`` 1.08 V  125 C       setup and hold
-   ``typ``  1.20 V  25 C        power
-   ``fast`` 1.32 V  -40 C       hold
-   ======== ======= =========== ===============================
+   ======== ======= =========== ========== ===============================
+   Corner   Supply  Temperature Wiring RC  Use
+   ======== ======= =========== ========== ===============================
+   ``slow`` 1.08 V  125 C       nominal    setup and hold
+   ``typ``  1.20 V  25 C        nominal    power
+   ``fast`` 1.32 V  -40 C       nominal    hold
+   ======== ======= =========== ========== ===============================
 
 The fast models carry the nominal temperature of the fast SRAM views, -55 C,
 while the standard cells of that corner are characterized at -40 C.
 
-1.2 Rebuilding
+The kit provides one set of extraction rules for OpenROAD that is consistent
+with the flow, a nominal set, which the OpenROAD flow's platform also ships.
+Every corner's SPEF is therefore extracted with those rules, and the three files
+hold the same parasitics apart from the last digit of a few values. The kit
+also carries minimum, nominal and maximum sets derived from Magic's
+extraction. On this layout they give 2.25, 2.55 and 2.84 times the total
+capacitance of the nominal set (810, 918 and 1,023 pF against 360 pF), mostly
+from coupling at minimum spacing about four times as large, so the views do not
+use them. Sign-off extracts its own parasitics and times the slow corner with
+the maximum RC and the fast corner with the minimum, about 11% above and below
+nominal. The models therefore see about 11% less wire capacitance at the slow
+corner and 11% more at the fast corner than sign-off did.
+
+1.3 Rebuilding
 --------------
 
 The repository builds from a clean checkout with the installed tools, which
 are listed with their versions in Tools of flamingo_dpd, section 1. ``make
 final`` took about 3 minutes in run S3, and ``make signoff``, which adds the
-whole sign-off and the project's checks, about 24 minutes. ``make ci`` runs
-the checks of continuous integration, through placement only.
+whole sign-off and the project's checks, about 35 minutes in run S4. ``make
+views`` alone takes about 40 seconds on three threads. ``make ci`` runs the
+checks of continuous integration, through placement only.
+
+The views are deterministic. Two builds from the same final layout, on one
+and on three threads, gave byte-equal files, SPEF and netlists included. After
+a new layout, ``make views`` and ``make views-commit`` renew the committed
+copies.
 
 2 Physical
 ==========
@@ -94,10 +136,13 @@ them. Signals route inside the block on Metal2 to Metal5, and Metal1 carries
 only cell pins and rails. The LEF obstructs Metal1 to TopMetal1 over the whole
 block, so chip routing can cross the block on TopMetal2 only.
 
-Each signal pin is a 0.20 by 0.72 um shape at the die edge, and each port is
-buffered inside the block by an ``sg13g2_buf_4``. The constraints assume an
-``sg13g2_buf_4`` as the outside driver of each input and 20 fF on each output.
-Table 3 gives the pin edges with the range of pin centres from the LEF.
+Each signal pin is one shape at the die edge, 0.20 um along the edge by
+0.72 um deep, and each port is buffered inside the block by an
+``sg13g2_buf_4``. The constraints assume an ``sg13g2_buf_4`` as the outside
+driver of each input and 20 fF on each output. Table 3 gives the 223 signal
+pins by edge, with the range of pin centres along the edge, as the LEF of the
+S4 layout places them. The table was derived from the LEF's pin shapes by a
+script.
 
 .. table:: Table 3. Pin edges
 
@@ -118,9 +163,11 @@ Table 3 gives the pin edges with the range of pin centres from the LEF.
    North Metal2 ``scan_out[7:0]``                                  8     x 1,308.48 to 1,353.60
    ===== ====== ================================================== ===== ==============================
 
-The clock pins lie together on the north edge, ``clk_a`` at x 520.32 um and
-``clk_b`` at x 521.28 um. In the GDS the pin shapes are on the pin datatype of
-their layer with a label on the text datatype.
+The clock pins lie together on the north edge, ``clk_a`` at x 520.32 um,
+``clk_b`` at x 521.28 um, ``scan_clk`` at x 533.76 um and ``cfg_clk`` at
+x 535.68 um, and ``obs_clk`` lies on the south edge at x 532.80 um. In the GDS
+the pin shapes are on the pin datatype of their layer with a label on the text
+datatype.
 
 2.2 Supply pins and grid
 ------------------------
@@ -128,7 +175,7 @@ their layer with a label on the text datatype.
 The block has one supply domain. Its supply pins are the vertical TopMetal1
 straps of the nets ``VDD`` and ``VSS`` named in the LEF, 2.20 um wide and
 repeated every 75 um for each net, so ``VDD`` and ``VSS`` alternate every
-37.5 um. Table 4 gives their positions.
+37.5 um. Table 4 gives their positions from the LEF.
 
 .. table:: Table 4. Supply straps on TopMetal1
 
@@ -136,7 +183,7 @@ repeated every 75 um for each net, so ``VDD`` and ``VSS`` alternate every
    Net     Straps First and last centre (um) Extent in y (um)
    ======= ====== ========================== ===========================
    ``VDD`` 21     x 71.61 and 1,571.61       14.90 to 1,255.18
-   ``VSS`` 22     x 34.11 and 1,609.11       14.90 to 1,255.59
+   ``VSS`` 22     x 34.11 and 1,609.11       14.49 to 1,255.59
    ======= ====== ========================== ===========================
 
 Inside the block the Metal1 rails connect directly to the TopMetal1 straps.
@@ -146,11 +193,25 @@ is ``VDD``. TopMetal2 is left to chip power. The chip feeds the block through
 horizontal TopMetal2 straps with vias to the TopMetal1 straps where they cross.
 The block contains filler cells but no decoupling capacitor cells.
 
-The static IR drop may be at most 3% of each rail from the chip supply to
-any cell, and the limit is shared between the chip and the block because their
-drops add. The drop inside the block, from its TopMetal1 straps, was 0.10%
-(1.23 mV) at the workload's power in run S3. The chip grid from the supply to
-the TopMetal1 straps may therefore take at most 2.9% of each rail.
+2.3 IR drop
+-----------
+
+The static IR drop may be at most 3% of each rail from the chip supply to any
+cell. The drops of the chip grid and of the block add, so the limit is shared
+between them. The drop inside the block, from its TopMetal1 straps to the
+cells, was 0.10% (1.23 mV) in run S4, at the workload's power of 57.95 mW at
+the typical corner. The chip grid from the supply to the block's TopMetal1
+straps may therefore take at most 2.89% of each rail, which is 34.7 mV at
+1.20 V. The block's share grows in proportion to its current, so a chip whose
+traffic draws more than the workload must rescale it.
+
+2.4 Metal density
+-----------------
+
+The GDS has no metal fill, and the kit's density rules were not run on the
+block. Chip fill must bring every layer over the block's area into the kit's
+density range, working on the merged GDS, because the LEF obstructs Metal1 to
+TopMetal1 over the whole block.
 
 3 Clocks and timing
 ===================
@@ -158,30 +219,33 @@ the TopMetal1 straps may therefore take at most 2.9% of each rail.
 3.1 Clocks
 ----------
 
-Table 5 gives the clocks at the block pins.
+Table 5 gives the clocks at the block pins with the frequency and period of
+each mode.
 
 .. table:: Table 5. Clocks
 
-   ============ ================= ================= ================= ===========================================
-   Clock        Mode A            Mode B            Shift             Relation
-   ============ ================= ================= ================= ===========================================
-   ``clk_a``    122.88 MHz, core  running           running           chip clock generator
-   ``clk_b``    running           61.44 MHz, core   running           ``clk_a`` divided by two, rising edges
-                                                                      aligned with those of ``clk_a``
-   ``obs_clk``  30.72 MHz         15.36 MHz         not used          asynchronous, from the observation ADC
-                                                                      interface
-   ``cfg_clk``  20 MHz            20 MHz            not used          asynchronous
-   ``scan_clk`` not used          not used          25 MHz            test pad, every domain root in shift
-   ============ ================= ================= ================= ===========================================
+   ============ ====================== ====================== ====================== ==========================================
+   Clock        Mode A                 Mode B                 Shift                  Relation
+   ============ ====================== ====================== ====================== ==========================================
+   ``clk_a``    122.88 MHz, 8.138 ns,  122.88 MHz, 8.138 ns   122.88 MHz, 8.138 ns   chip clock generator
+                core
+   ``clk_b``    61.44 MHz, 16.276 ns   61.44 MHz, 16.276 ns,  61.44 MHz, 16.276 ns   ``clk_a`` divided by two, rising edges
+                                       core                                          aligned with those of ``clk_a``
+   ``obs_clk``  30.72 MHz, 32.552 ns   15.36 MHz, 65.104 ns   not used               asynchronous, from the observation ADC
+                                                                                     interface
+   ``cfg_clk``  20 MHz, 50 ns          20 MHz, 50 ns          not used               asynchronous
+   ``scan_clk`` not used               not used               25 MHz, 40 ns          test pad, every domain root in shift
+   ============ ====================== ====================== ====================== ==========================================
 
 ``clk_a`` and ``clk_b`` must come from one source and must both run in every
 mode. The glitch-free switch needs both clocks to change the rate, and it
-needs ``clk_a`` to release the core after ``rst_core_n``. Chip constraints must
-time the two as related clocks, with ``clk_b`` as ``clk_a`` divided by two.
-``obs_clk`` and ``cfg_clk`` are asynchronous to the core clock and to each
-other, and the block synchronizes each crossing between the domains. ``obs_clk``
-must follow the mode, because the block is signed off with the observation
-clock at one quarter of the core clock.
+needs ``clk_a`` to release the core after ``rst_core_n``. In shift they still
+clock the switch's own flops. Chip constraints must time the two as related
+clocks, with ``clk_b`` as ``clk_a`` divided by two. ``obs_clk`` and ``cfg_clk``
+are asynchronous to the core clock and to each other, and the block
+synchronizes each crossing between the domains. ``obs_clk`` must follow the
+mode, because the block is signed off with the observation clock at one quarter
+of the core clock.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -190,30 +254,54 @@ The core insertion delay is the latest arrival from a clock pin through the
 switch, the test mux and a root gate to any register or SRAM clock pin. The
 specification caps it at 2.7 ns at the slow corner, so that the crest-factor
 and DAC neighbours can be balanced with the block, and caps the skew at
-0.6 ns. Table 6 gives the figures of run R3, which the clock tree check
-repeated on the layout of run S3.
+0.6 ns. Table 6 gives the figures of the project's clock tree check, which
+times the final layout with the 5% on-chip variation of the constraints and an
+``sg13g2_buf_4`` driving the clock pin.
 
-.. table:: Table 6. Core insertion delay and skew
+.. table:: Table 6. Core insertion delay and skew, clock tree check
 
-   ====== ======= =============== ==========
-   Mode   Corner  Insertion (ns)  Skew (ns)
-   ====== ======= =============== ==========
-   A      slow    2.219           0.345
-   A      fast    0.946           0.155
-   B      slow    2.139           0.345
-   B      fast    0.912           0.155
-   ====== ======= =============== ==========
+   ====== ======= =============== ========== ======
+   Mode   Corner  Insertion (ns)  Skew (ns)  Run
+   ====== ======= =============== ========== ======
+   A      slow    2.219           0.345      S4
+   B      slow    2.139           0.345      S4
+   A      fast    0.946           0.155      S3
+   B      fast    0.912           0.155      S3
+   ====== ======= =============== ========== ======
 
 The twelve SRAM clock pins are built to arrive 0.195 to 0.298 ns ahead of the
 registers that feed them at the slow corner, which gives the SRAM inputs their
-hold time. Most of the skew is this lead. The timing models carry the latency
-of the block's clock paths as clock tree path arcs, so chip timing with the
-models includes it.
+hold time. Most of the skew is this lead.
+
+The timing models carry the latency of the block's clock paths as clock tree
+path arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) on each clock
+pin, so chip timing with the models includes it. Table 7 gives the rising-edge
+values read from the Liberty models of the S4 layout, at the input transition
+of 0.0966 ns, the table point nearest 0.1 ns. The models carry these delays
+without the on-chip variation derate, which chip timing applies itself, and
+their maximum at the slow corner is 0.13 ns below the check's figure for that
+reason and for the driver.
+
+.. table:: Table 7. Clock tree path of the timing models, rising edge (ns)
+
+   ============== ============ ============= ============= =============
+   Mode           Clock        Slow          Typical       Fast
+   ============== ============ ============= ============= =============
+   ``mode_a``     ``clk_a``    1.705 - 2.091 1.094 - 1.341 0.738 - 0.912
+   ``mode_b``     ``clk_b``    1.660 - 2.044 1.064 - 1.310 0.718 - 0.891
+   A and B        ``obs_clk``  1.409 - 1.461 0.911 - 0.951 0.618 - 0.643
+   A and B        ``cfg_clk``  0.721 - 0.740 0.470 - 0.483 0.325 - 0.335
+   ``shift``      ``scan_clk`` 1.530 - 1.907 0.982 - 1.223 0.667 - 0.837
+   ============== ============ ============= ============= =============
+
+Each range runs from the earliest to the latest sink. In every mode the models
+also carry inverted arcs of about 2.1 to 2.3 ns at the slow corner from
+``clk_a`` and ``clk_b`` to the switch flops, which run on the falling edge.
 
 3.3 Port budgets
 ----------------
 
-Table 7 gives the delays that the chip may take outside each port, set as
+Table 8 gives the delays that the chip may take outside each port, set as
 input and output delays. An input delay is the time from the launching clock
 edge to the block pin, and an output delay the time from the block pin to the
 capturing edge. The stream and scan budgets count from the mean clock arrival
@@ -222,7 +310,7 @@ neighbours on the stream should be clocked at the same arrival as the block's.
 The observation and register-port budgets count from the clock pin. The
 minimum delays are 0 ns.
 
-.. table:: Table 7. Port budgets
+.. table:: Table 8. Port budgets
 
    ========================= ============================ ========== ========== ========
    Interface                 Reference                    Mode A     Mode B     Shift
@@ -234,6 +322,7 @@ minimum delays are 0 ns.
    Scan chains 0 to 5        core clock, mean arrival     4.069 ns   8.138 ns   10 ns
    Scan chain 6              ``obs_clk``, mean arrival    16.276 ns  32.552 ns  10 ns
    Scan chain 7              ``cfg_clk``, mean arrival    25 ns      25 ns      10 ns
+   ``scan_en``               ``scan_clk``, mean arrival   held low   held low   20 ns
    ========================= ============================ ========== ========== ========
 
 The stream inputs are ``s_axis_tdata``, ``s_axis_tvalid`` and
@@ -245,14 +334,27 @@ and their budgets there keep the chains timed on the functional clocks. The
 resets are asynchronous inputs, and the block bounds their assertion path
 inside to one core period.
 
+In the shift constraints of the hand-off ``scan_en`` is timed, changing 20 ns
+from the scan clock edge, so the shift models carry its checks. Sign-off holds
+it high in shift instead, and the layout flow timed and repaired the paths
+behind it with the same 20 ns.
+
 3.4 Timing models
 -----------------
 
 The timing models are per mode, because the clock switch passes ``clk_a`` in
-mode A and ``clk_b`` in mode B. A chip timing run must load the model of the
-mode that it times. There is no model of ``shift``, so timing of the scan
-ports at chip level in shift uses the netlist, the parasitics and the shift
-constraints of the block.
+mode A and ``clk_b`` in mode B and the test muxes pass ``scan_clk`` in shift. A
+chip timing run must load the model of the mode that it times. The shift
+models serve chip-level scan timing.
+
+The models leave out the path exceptions that name an end point. The
+register-port inputs (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
+and the resets therefore carry setup and hold arcs to ``clk_a`` and ``clk_b``
+in the models, although the block's constraints time them by a maximum delay
+with no hold check, as section 3.3 states. Chip timing must apply the same
+exceptions to those arcs: a hold check from these pins into the core clocks is
+not meaningful, and their setup is bounded by the pin budget plus one core
+period (for the register port) or by one core period (for the resets).
 
 4 Resets and operation
 ======================
@@ -263,10 +365,10 @@ constraints of the block.
 Each reset is asserted asynchronously and may be asserted alone or with the
 others and released in any order. Each must be held low for at least 300 ns
 with the clocks running, which is more than four cycles of ``obs_clk`` in mode
-B. Table 8 gives what each reset does alone, as the Interface Specification
+B. Table 9 gives what each reset does alone, as the Interface Specification
 states in section 6.
 
-.. table:: Table 8. Resets
+.. table:: Table 9. Resets
 
    ============== ===================================================== ==========================================
    Reset          While asserted                                        After release
@@ -311,36 +413,40 @@ The stream is opened in this order:
 The input then accepts at most one sample every two core cycles, and a sample
 leaves 9 cycles after it is accepted when the output is not stalled.
 
-4.3 Rate switch
+4.3 Rate change
 ---------------
 
-The core clock is changed while the stream is closed:
+The core clock is changed only while both stream ports are closed, that is
+with ``s_axis_tready`` and ``m_axis_tvalid`` low:
 
 1. Write ``STREAM_EN`` = 0. One more sample may be accepted in the cycle in
    which ``STREAM_EN`` falls, and ``s_axis_tready`` is low by the ``cfg_ack``
    of the write.
 2. Read ``STATUS`` (0x004) until ``ACT_IDLE`` (bit 0) is 1. The samples inside
-   drain to ``m_axis``, so the DAC side must keep taking them.
+   drain to ``m_axis``, so the DAC side must keep taking them. With
+   ``ACT_IDLE`` at 1 the pipeline and output FIFO are empty and
+   ``m_axis_tvalid`` is low.
 3. Write ``RATE`` with the new ``RATE_SEL``. Then read ``RATE`` and check that
-   ``RATE_REFUSED`` (bit 1) is 0. A refused write leaves the rate unchanged,
-   and the flag is cleared by writing 1 to it.
+   ``RATE_REFUSED`` (bit 1) is 0. A write that changes ``RATE_SEL`` while
+   ``STREAM_EN`` is 1 or ``ACT_IDLE`` is 0 is refused and leaves the rate
+   unchanged, and the flag is cleared by writing 1 to it.
 4. Read ``RATE`` until ``ACTIVE_B`` (bit 2) equals ``RATE_SEL``. The switch
    takes at most four cycles of the slower clock, and register accesses wait
    while it runs.
 5. Bring the neighbours and ``obs_clk`` to the new rate, then write
    ``STREAM_EN`` = 1.
 
-A capture must not run during a switch, because closing the stream ends it
+A capture must not run during a rate change, because closing the stream ends it
 with ``CAP_ERROR``. A reduction may run, since it pauses while the clock is
 switched and its results are unchanged.
 
 4.4 Capture and reduction
 -------------------------
 
-Table 9 gives the durations that host software can rely on. Register accesses
+Table 10 gives the durations that host software can rely on. Register accesses
 count in ``cfg_clk`` cycles and the rest in core cycles.
 
-.. table:: Table 9. Durations
+.. table:: Table 10. Durations
 
    ============================================== ====================== =============== ===============
    Step                                           Cycles                 Mode A          Mode B
@@ -388,10 +494,10 @@ pin. ``scan_en`` opens the four root clock gates. Each chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and stays within one domain. The flops were
 swapped to scan flops after the floorplan and stitched by location after
 global placement, so the order of each chain follows the layout and is listed
-in ``place/scan_chains.tsv``, position 0 next to ``scan_in[i]``. Table 10
-gives the chains.
+in ``place/scan_chains.tsv``, position 0 next to ``scan_in[i]``. Table 11
+gives the chains as that file lists them for the S4 layout.
 
-.. table:: Table 10. Scan chains
+.. table:: Table 11. Scan chains
 
    ======= ============= ========== ====================
    Chain   Domain        Flops      Root in shift
@@ -409,35 +515,38 @@ synchronizer. A shifted 0 in a reset synchronizer would clear its whole domain.
 The SRAMs are neither in the chains nor under BIST, since their BIST inputs are
 tied inactive. The record SRAMs can be written and read over the register
 port, and the bank SRAMs are written only by a reduction. The scan-shift
-simulation of run S3 passed all-zero, all-one and alternating patterns through
+simulation of run S4 passed all-zero, all-one and alternating patterns through
 every chain at the slow and fast corners.
 
 6 Power
 =======
 
-Table 11 gives the power at the typical corner with extracted parasitics, in
-mode A. The sign-off figure covers the workload window of the testbench, and
-the power check runs full load and idle on the routed netlist with its own
-stimulus.
+Table 12 gives the power at the typical corner (1.20 V, 25 C) with extracted
+parasitics, in mode A. The sign-off figure rests on the activity of the
+testbench's workload window, from 11.35 us to 226.7 us, in which the stream
+runs at full rate while a capture and a reduction run. The power check runs the
+routed netlist with its own stimulus and delays from the typical corner, and
+takes the activity of two windows: idle, with the stream closed, no capture or
+reduction and a quiet register port, and full load, a capture and a reduction
+under a full-rate stream. The observation receiver keeps running in both.
 
-.. table:: Table 11. Power at the typical corner
+.. table:: Table 12. Power at the typical corner
 
-   ================================================ ========== ========== ========== =====================
+   ================================================ ========== ========== ========== ===============
    Condition                                        Cells (mW) SRAMs (mW) Total (mW) Source
-   ================================================ ========== ========== ========== =====================
-   Workload window, stream with capture and         34.89      23.06      57.95      sign-off, S3
+   ================================================ ========== ========== ========== ===============
+   Workload window, stream with capture and         34.89      23.06      57.95      sign-off, S4
    reduction
-   Full load, stream at full rate with capture and  44.83      25.46      70.29      power check, S3
-   reduction                                                                         layout
-   Idle, stream closed, no capture or reduction     3.27       0.00       3.27       power check, S3
-                                                                                     layout
-   ================================================ ========== ========== ========== =====================
+   Full load, stream at full rate with capture and  44.83      25.46      70.29      power check, S4
+   reduction                                                                         (SRAMs: S3)
+   Idle, stream closed, no capture or reduction     3.27       0.00       3.27       power check, S4
+   ================================================ ========== ========== ========== ===============
 
 Idle standard-cell power is 7.3% of full load (3.27 mW against 44.83 mW),
-against the specification's limit of 15%. The feedback receiver keeps running
-in the idle window. Table 12 lists the gated clock branches that stop in idle.
+against the specification's limit of 15%. Table 13 lists the gated clock
+branches that stop in idle.
 
-.. table:: Table 12. Gated branches
+.. table:: Table 13. Gated branches
 
    ================= ================= ========================================== ========================================
    Branch            Gate              Loads                                      Open while
@@ -469,21 +578,23 @@ them:
   specification's reduction target of 32,000 cycles is stated for six terms and
   was measured at four, with 23,310 cycles.
 - The shortest raw pulse at the switch output in the rate-switch netlist
-  simulation is 4.056 ns at the slow corner and 4.064 ns at the fast one, and
-  4.036 ns at the test-mux output, against half a ``clk_a`` period of
+  simulation of run S4 is 4.056 ns at the slow corner and 4.064 ns at the fast
+  one, and 4.036 ns at the test-mux output, against half a ``clk_a`` period of
   4.069 ns. The running ``clk_a`` is shortened by the same amount on those
   nets by the rise and fall delays of the cells, and with that distortion
   added back no pulse is shorter than the running clock's. Read literally, the
-  target is missed by 13 ps and 33 ps, as the Status section of the README
-  states.
-- The SRAMs are black boxes in DRC and LVS. The kit's extra DRC rules and the
-  metal density were not run, and the GDS has no metal fill, so chip-level fill
-  and density checks must cover the block.
-- The three SPEF files hold one extraction, because the layout's extraction
-  rules have a single RC model, and they differ only by rounding. The timing
-  models and the clock tree figures of section 3.2 rest on it. Sign-off
-  extracted its own parasitics with the maximum RC at the slow corner and the
-  minimum at the fast one.
+  target is missed by 13 ps and 33 ps.
+- The SRAMs are black boxes in DRC and LVS, and in run S4 the kit's extra DRC
+  rules were not run. Metal density is left to chip fill (section 2.4).
+- The views' parasitics are nominal at every corner (section 1.2). The slow
+  models are therefore slightly fast and the fast models slightly slow against
+  sign-off's extraction.
+- The timing models drop the exceptions that name an end point, so the
+  register-port and reset arcs into the core clocks are tighter than the
+  block's constraints (section 3.4).
+- The hand-off constraints were checked to stand alone and were read into a
+  fresh timing session with the final netlist, but no chip-level timing run
+  has used the models or the constraints.
 - ``obs_clk`` must run, and run slower than the core clock, while a capture is
   requested. A capture with a stopped ``obs_clk`` ends at the time-out with
   ``CAP_ERROR``.
@@ -492,5 +603,5 @@ them:
   Netlist simulation of shift with the kit's SRAM models reports hold
   violations against the models' fixed 1.0 ns hold, which static timing with
   the Liberty hold does not show.
-- The hand-off views are rebuilt by ``make views`` but not compared with
-  committed copies.
+- Power was measured in mode A only, and the IR drop at the workload's power
+  at the typical corner only.

@@ -156,3 +156,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_covariance_pair.patch"
 fails = "bench"
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# The committed views equal those that make views builds beside the layout
+[[rebuilt]]
+committed = "views/flamingo_dpd.lef"
+built     = "$layout/../views/flamingo_dpd.lef"
+
+[[rebuilt]]
+committed = "views/flamingo_dpd_*.lib"
+built     = "$layout/../views/flamingo_dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/flamingo_dpd_*.sdc"
+built     = "$layout/../views/flamingo_dpd_*.sdc"
