@@ -1,12 +1,17 @@
 // ------------------------------------------------------------------
-// clocks.vh    Free-running clocks of the netlist benches
+// clocks.vh    Clocks of the netlist benches, locked to clk_a
 // ------------------------------------------------------------------
 // Included after dut.vh. The bench sets CFG_PHASE and OBS_PHASE, the
-// delays in ns before cfg_clk and obs_clk start to toggle.
+// delays in ns from a falling edge of clk_a to every edge of cfg_clk and
+// obs_clk.
 
+    // obs_clk and cfg_clk are derived from clk_a, so every crossing keeps
+    // one phase and none can drift into a flop's setup and hold window.
+    // cfg_clk runs at clk_a / 6 (20.48 MHz) in place of the register
+    // port's asynchronous 20 MHz, the nearest locked ratio.
     localparam real CLK_A_PERIOD = 8.138;
-    localparam real CFG_PERIOD   = 50.0;
-    localparam real OBS_PERIOD   = 32.552;
+    localparam real OBS_PERIOD   = 4.0 * CLK_A_PERIOD;
+    localparam real CFG_PERIOD   = 6.0 * CLK_A_PERIOD;
 
     // clk_b toggles on every clk_a rising edge, so rising edges align
     initial begin

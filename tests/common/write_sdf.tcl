@@ -21,5 +21,6 @@ link_design flamingo_dpd
 set_port_conditions
 set source [read_parasitics $spef]
 
-write_sdf -divider . -digits 4 -no_timestamp $sdf
+# Whole picoseconds, the precision of the simulation, so that no value is rounded twice
+write_sdf -divider . -digits 3 -no_timestamp $sdf
 puts "SDF $sdf written at the $corner corner from $source"

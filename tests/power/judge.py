@@ -4,11 +4,17 @@
 # ------------------------------------------------------------------
 """Usage: judge.py DIR LIMIT_PCT NETLIST DELAYS
 
-Standard-cell power is the total less the Macro group, which holds the
-SRAMs."""
+Each window must run its workload without error and without any
+timing-check violation, on standard cells or SRAMs, before its power
+counts. Standard-cell power is the total less the Macro group, which
+holds the SRAMs."""
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import timing_checks  # noqa: E402
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
@@ -30,6 +36,12 @@ def window(directory, name):
     errors = re.search(r"^RESULT errors (\d+)\s*$", log, flags=re.M)
     if not errors:
         fail("%s workload did not finish" % name)
+    timing, examples = timing_checks.verdict("%s/timing_%s.txt" % (directory, name))
+    if timing:
+        print("FAIL power: %s in the %s run" % (timing, name))
+        for line in examples:
+            print("  " + line)
+        sys.exit(1)
     for line in re.findall(r"^ERROR .*$", log, flags=re.M):
         print(line)
     if int(errors.group(1)):
@@ -67,7 +79,8 @@ def main(argv):
     ratio = 100.0 * idle / full
     verdict = "PASS" if ratio <= limit else "FAIL"
     print("%s power: idle/full standard-cell power %.1f%% (limit %.0f%%), idle %.3f mW, full load %.3f mW, "
-          "typical corner, SRAM macros excluded, netlist %s simulated with %s, parasitics %s"
+          "typical corner, SRAM macros excluded, netlist %s simulated with %s and no timing-check violation, "
+          "parasitics %s"
           % (verdict, ratio, limit, idle * 1e3, full * 1e3, netlist, simulated, source))
     for name, groups, span in (("idle", idle_groups, idle_span), ("full", full_groups, full_span)):
         print("  %-4s %6.1f to %6.1f us: sequential %.3f, combinational %.3f, clock %.3f, macro %.3f mW"

@@ -6,8 +6,11 @@
 
 module power_tb;
 
-    localparam real CFG_PHASE    = 7.0;
-    localparam real OBS_PHASE    = 3.0;
+    // Every cfg_clk and obs_clk edge comes with a falling edge of clk_a,
+    // half a period from the rising edge that launches and captures the
+    // core side of every crossing
+    localparam real CFG_PHASE    = 0.0;
+    localparam real OBS_PHASE    = 0.0;
     localparam real WATCHDOG_NS  = 600000.0;
 
     // Window times are fixed, because the simulator's activity window is
@@ -51,11 +54,16 @@ module power_tb;
         end
     endfunction
 
-    // A new input sample after every handshake
+    // A new input sample after every handshake. The source launches it
+    // STREAM_DELAY after the clk_a edge at the pin, inside the stream input
+    // budget, which counts from the registers' clock arrival. On the pin edge
+    // itself it would race the capturing edge of the same cycle.
+    localparam real STREAM_DELAY = 0.3 * CLK_A_PERIOD;
+
     always @(posedge clk_a) begin
         if (s_axis_tvalid && s_axis_tready) begin
             stream_state <= xorshift(stream_state);
-            s_axis_tdata <= {sample16(xorshift(stream_state) >> 16), sample16(xorshift(stream_state))};
+            s_axis_tdata <= #(STREAM_DELAY) {sample16(xorshift(stream_state) >> 16), sample16(xorshift(stream_state))};
         end
     end
 

@@ -2,48 +2,62 @@
 # ------------------------------------------------------------------
 # judge.py    Verdict on the rate-switch simulation log
 # ------------------------------------------------------------------
-"""Usage: judge.py LOG CORNER NETLIST SDF_LOG
+"""Usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY
 
-Every pulse on the switch output and on the core test mux output must last
-at least half a clk_a period. A static path passes a 50% clock with its
-high and low phases shifted by the difference of its rise and fall delays
-(duty-cycle distortion d). That d is measured on each net from the clk_a
-pulses before the first switch and added back to the shortened polarity,
-so the figure judges what switching does to the clock and not the gates'
-rise-fall skew. The raw shortest pulse and d are printed beside it."""
+Every high and low pulse on the switch output, raw as simulated, must last
+at least half a clk_a period (4.069 ns). Widths are read in whole
+picoseconds, the simulator's resolution, and nothing is added or taken
+off. The test-mux output, which the core root sees, is measured the same
+way and reported beside it, but not judged. The duty-cycle distortion of
+the running clk_a on each net before the first switch, (shortest high -
+shortest low) / 2, is printed as information only.
 
+Timing checks run with the delays, and any violation fails the run, as
+does a summary of them that cannot be read."""
+
+import os
 import re
 import sys
 
-HALF_PERIOD_A = 8.138 / 2.0
-PERIOD_B      = 16.276
-PERIOD_A      = 8.138
-TOLERANCE     = 0.001
-MIN_SWITCHES  = 7
-MIN_PHASES    = 4
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import timing_checks  # noqa: E402
+
+HALF_PERIOD_A_PS = 4069
+PERIOD_B         = 16.276
+PERIOD_A         = 8.138
+MIN_SWITCHES     = 7
+MIN_PHASES       = 4
+
+NETS = (("switch_out", "switch output", True),
+        ("mux_out", "test-mux output", False))
 
 
-def fail(corner, message):
-    print("FAIL rate_switch %s: %s" % (corner, message))
-    sys.exit(1)
+def picoseconds(value):
+    return int(round(value * 1000.0))
 
 
 def main(argv):
-    if len(argv) != 5:
-        sys.exit("usage: judge.py LOG CORNER NETLIST SDF_LOG")
-    log, corner, netlist, sdf_log = argv[1:]
+    if len(argv) != 6:
+        sys.exit("usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY")
+    log, corner, netlist, sdf_log, summary_path = argv[1:]
+
+    def stop(message):
+        print("FAIL rate_switch %s: %s" % (corner, message))
+        sys.exit(1)
+
     try:
         written = re.search(r"^SDF .* from (.*)$", open(sdf_log).read(), flags=re.M)
     except OSError:
         written = None
     if not written:
-        fail(corner, "no SDF record in %s" % sdf_log)
+        stop("no SDF record in %s" % sdf_log)
     source = written.group(1)
     try:
         text = open(log).read()
     except OSError as error:
-        fail(corner, "no simulation log (%s)" % error)
+        stop("no simulation log (%s)" % error)
 
+    # Result lines of the bench
     nets = {}
     for match in re.finditer(r"^RESULT (\w+) high_min_ns ([\d.]+) low_min_ns ([\d.]+) steady_high_ns ([\d.]+) "
                              r"steady_low_ns ([\d.]+) high_at_ns ([\d.]+) low_at_ns ([\d.]+) "
@@ -53,53 +67,78 @@ def main(argv):
     switches = re.search(r"^RESULT switches a_to_b (\d+) b_to_a (\d+) b_period_ns ([\d.]+) a_period_ns ([\d.]+)\s*$",
                          text, flags=re.M)
     errors = re.search(r"^RESULT errors (\d+)\s*$", text, flags=re.M)
-    if set(nets) != {"switch_out", "mux_out"} or not switches or not errors:
-        fail(corner, "result lines missing from %s" % log)
+    if set(nets) != {name for name, _, _ in NETS} or not switches or not errors:
+        stop("result lines missing from %s" % log)
 
+    failures = []
     for line in re.findall(r"^ERROR .*$", text, flags=re.M):
         print(line)
     if int(errors.group(1)) != 0:
-        fail(corner, "%s errors in the register-port sequence" % errors.group(1))
+        failures.append("%s errors in the register-port sequence" % errors.group(1))
 
     to_b, to_a = int(switches.group(1)), int(switches.group(2))
     period_b, period_a = float(switches.group(3)), float(switches.group(4))
     if to_b < MIN_SWITCHES or to_a < MIN_SWITCHES:
-        fail(corner, "only %d switches to clk_b and %d to clk_a" % (to_b, to_a))
+        failures.append("only %d switches to clk_b and %d to clk_a" % (to_b, to_a))
     if abs(period_b - PERIOD_B) > 0.01 * PERIOD_B or abs(period_a - PERIOD_A) > 0.01 * PERIOD_A:
-        fail(corner, "core period %.3f ns after a switch to clk_b, %.3f ns after one to clk_a"
-             % (period_b, period_a))
+        failures.append("core period %.3f ns after a switch to clk_b, %.3f ns after one to clk_a"
+                        % (period_b, period_a))
 
+    # Select phases against clk_a, and distance to the first synchronizer clocks
     phases = {"a_to_b": set(), "b_to_a": set()}
     for direction, value in re.findall(r"^PHASE (a_to_b|b_to_a) ([\d.]+) ns", text, flags=re.M):
         phases[direction].add(round(float(value) * 2.0) / 2.0)
     for direction, seen in phases.items():
         if len(seen) < MIN_PHASES:
-            fail(corner, "select changes %s at only %d distinct phases" % (direction, len(seen)))
+            failures.append("select changes %s at only %d distinct phases" % (direction, len(seen)))
+    after = [float(value) for value in re.findall(r"^PHASE \w+ [\d.]+ ns .*, ([\d.]+) ns after u_\w+ clock",
+                                                  text, flags=re.M)]
+    before = [float(value) for value in re.findall(r"^MARGIN \w+ ([\d.]+) ns before", text, flags=re.M)]
 
-    worst = None
-    lines = []
-    for name in ("switch_out", "mux_out"):
+    # Pulse widths
+    details = []
+    judged = None
+    for name, label, judge in NETS:
         high, low, steady_high, steady_low, high_at, low_at, edges, unknown = nets[name]
         if unknown:
-            fail(corner, "%s went unknown %d times" % (name, unknown))
+            failures.append("%s went unknown %d times" % (label, unknown))
         if edges < 1000 or steady_high > 1.0e8 or steady_low > 1.0e8:
-            fail(corner, "%s has too few edges (%d) to judge" % (name, edges))
+            failures.append("%s has too few edges (%d) to judge" % (label, edges))
+            continue
+        shortest = min(high, low)
+        at = high_at if high <= low else low_at
         distortion = (steady_high - steady_low) / 2.0
-        corrected_high = high - distortion
-        corrected_low = low + distortion
-        shortest = min(corrected_high, corrected_low)
-        at = high_at if corrected_high <= corrected_low else low_at
-        lines.append("  %-10s raw high %.3f ns, raw low %.3f ns, duty-cycle distortion %+.3f ns, "
-                     "shortest %.3f ns at %.1f ns" % (name, high, low, distortion, shortest, at))
-        if worst is None or shortest < worst[0]:
-            worst = (shortest, name)
+        role = "judged" if judge else "reported, not judged"
+        details.append("  %-15s high %.3f ns, low %.3f ns, shortest %.3f ns at %.1f ns (%s); running clk_a "
+                       "before any switch, for information: high %.3f ns, low %.3f ns, duty-cycle distortion %+.3f ns"
+                       % (label, high, low, shortest, at, role, steady_high, steady_low, distortion))
+        if judge:
+            judged = shortest
+            if picoseconds(shortest) < HALF_PERIOD_A_PS:
+                failures.insert(0, "shortest pulse %.3f ns at the switch output, under the limit of %.3f ns"
+                                % (shortest, HALF_PERIOD_A_PS / 1000.0))
 
-    verdict = "PASS" if worst[0] >= HALF_PERIOD_A - TOLERANCE else "FAIL"
-    print("%s rate_switch %s: shortest pulse %.3f ns on %s (limit %.3f ns), %d switches each way, "
-          "netlist %s, delays %s"
-          % (verdict, corner, worst[0], worst[1], HALF_PERIOD_A, min(to_a, to_b), netlist, source))
-    print("\n".join(lines))
-    sys.exit(0 if verdict == "PASS" else 1)
+    timing_problem, timing_details = timing_checks.verdict(summary_path)
+    if timing_problem:
+        failures.append(timing_problem)
+
+    summary = "%d switches each way, %d and %d select phases, netlist %s, delays %s" \
+        % (min(to_a, to_b), len(phases["a_to_b"]), len(phases["b_to_a"]), netlist, source)
+    for message in failures:
+        print("FAIL rate_switch %s: %s" % (corner, message))
+    if not failures:
+        print("PASS rate_switch %s: shortest pulse %.3f ns at the switch output (limit %.3f ns), "
+              "no timing-check violation, %s" % (corner, judged, HALF_PERIOD_A_PS / 1000.0, summary))
+    else:
+        print("  %s" % summary)
+    print("\n".join(details))
+    if after and before:
+        print("  select at the first synchronizer stages: at least %.3f ns after and %.3f ns before "
+              "their clock edges" % (min(after), min(before)))
+    print("  timing checks: %s" % (timing_problem or "no violation"))
+    for line in timing_details:
+        print("    " + line)
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

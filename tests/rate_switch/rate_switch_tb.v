@@ -6,14 +6,117 @@
 
 module rate_switch_tb;
 
-    localparam real CFG_PHASE     = 3.0;
-    localparam real OBS_PHASE     = 0.0;
-    localparam real WATCHDOG_NS   = 200000.0;
-    localparam      SWITCH_PAIRS  = 7;
-    localparam      POLL_LIMIT    = 40;
+    localparam real WATCHDOG_NS  = 400000.0;
+    localparam      SWITCH_PAIRS = 7;
+    localparam      AIM_STEPS    = 31;
+    localparam      AIM_STEP     = 20;
+    localparam      POLL_LIMIT   = 40;
 
     `include "dut.vh"
-    `include "clocks.vh"
+
+    // ==================================================================
+    // Clocks
+    // ==================================================================
+
+    // Times and phases in ps. A phase is counted from a clk_a rising edge.
+    localparam integer CLK_A_PERIOD = 8138;
+    localparam integer CLK_A_HALF   = 4069;
+    localparam integer OBS_HALF     = 2 * CLK_A_PERIOD;
+    localparam integer CFG_HIGH     = 3 * CLK_A_PERIOD;
+    localparam integer CFG_LOW_MIN  = 25000;
+    localparam integer RESET_HOLD   = 400000;
+
+    // obs_clk and cfg_clk are locked to clk_a, so every crossing keeps one
+    // phase and none can drift into a flop's setup and hold window. obs_clk
+    // runs at 4 clk_a periods (30.72 MHz). cfg_clk stays high for 3 periods
+    // and rises cfg_phase after a clk_a rising edge, which gives 7 periods
+    // (17.55 MHz, below the port's 20 MHz) while cfg_phase holds. On the
+    // routed netlist every cfg_phase used here lies at least 0.5 ns from the
+    // phases at which the first stage of the request, acknowledge or switch
+    // synchronizers fired a check at the slow or fast corner, and the resets
+    // are released more than 1.5 ns from any recovery or removal window.
+    // Other delays can move these windows, and the check then fails, naming
+    // the flop. Only the resets cross between obs_clk and the core here.
+    parameter  integer OBS_PHASE   = 0;
+    parameter  integer RESET_PHASE = 3000;
+
+    integer cfg_phase;
+
+    function integer phase_of;
+        input real at_ns;
+        integer    at_ps;
+        begin
+            at_ps    = $rtoi(at_ns * 1000.0 + 0.5);
+            phase_of = ((at_ps - CLK_A_HALF) % CLK_A_PERIOD + CLK_A_PERIOD) % CLK_A_PERIOD;
+        end
+    endfunction
+
+    function integer wrap;
+        input integer value;
+        begin
+            wrap = (value % CLK_A_PERIOD + CLK_A_PERIOD) % CLK_A_PERIOD;
+        end
+    endfunction
+
+    // clk_b toggles on every clk_a rising edge, so rising edges align
+    initial begin
+        clk_a = 1'b0;
+        clk_b = 1'b0;
+        forever begin
+            #(CLK_A_HALF / 1000.0);
+            clk_a = 1'b1;
+            clk_b = ~clk_b;
+            #(CLK_A_HALF / 1000.0);
+            clk_a = 1'b0;
+        end
+    end
+
+    // obs_clk starts once the asserted resets have settled, so that no
+    // flop on it sees an unknown clear or enable resolve at its first edge
+    initial begin
+        obs_clk = 1'b0;
+        #((CLK_A_HALF + OBS_PHASE + 4 * OBS_HALF) / 1000.0);
+        forever begin
+            obs_clk = ~obs_clk;
+            #(OBS_HALF / 1000.0);
+        end
+    end
+
+    initial begin
+        cfg_clk = 1'b0;
+        forever begin
+            #(CFG_LOW_MIN / 1000.0);
+            #(wrap(cfg_phase - phase_of($realtime)) / 1000.0);
+            cfg_clk = 1'b1;
+            #(CFG_HIGH / 1000.0);
+            cfg_clk = 1'b0;
+        end
+    end
+
+    // The select changes at seven cfg_clk phases in each direction, so the
+    // first synchronizer stages see it at seven phases of clk_a, in both of
+    // its halves, each clear of their setup and hold windows.
+    function integer phase_to_b;
+        input integer pair;
+        begin
+            case (pair)
+                0:       phase_to_b = 1500;
+                1:       phase_to_b = 2900;
+                2:       phase_to_b = 5200;
+                3:       phase_to_b = 6000;
+                4:       phase_to_b = 6800;
+                5:       phase_to_b = 7500;
+                default: phase_to_b = 3400;
+            endcase
+        end
+    endfunction
+
+    function integer phase_to_a;
+        input integer pair;
+        begin
+            phase_to_a = phase_to_b(SWITCH_PAIRS - 1 - pair);
+        end
+    endfunction
 
     // ==================================================================
     // Pulse monitors
@@ -26,6 +129,8 @@ module rate_switch_tb;
     wire mux_out    = `MUX_OUT;
     wire a_want     = `A_WANT;
     wire b_want     = `B_WANT;
+    wire a_clock    = `A_CLOCK;
+    wire b_clock    = `B_CLOCK;
 
     reg measuring;
     reg steady;
@@ -47,19 +152,68 @@ module rate_switch_tb;
         steady    = 1'b0;
     end
 
-    // Phase of each select change against the last clk_a rising edge
+    // ==================================================================
+    // Select crossings
+    // ==================================================================
+
     real clk_a_rise;
+    real clk_a_fall;
+    real cfg_rise;
+    real a_sample;
+    real b_sample;
+    real a_clock_delay;
+    real latency_to_b;
+    real a_change;
+    real b_change;
+    reg  a_pending;
+    reg  b_pending;
+
+    initial begin
+        a_pending = 1'b0;
+        b_pending = 1'b0;
+    end
 
     always @(posedge clk_a)
         clk_a_rise = $realtime;
 
+    always @(negedge clk_a)
+        clk_a_fall = $realtime;
+
+    always @(posedge cfg_clk)
+        cfg_rise = $realtime;
+
+    // The select reaches only the first stage of the side it turns off
     always @(negedge a_want)
-        if (measuring)
-            $display("PHASE a_to_b %.3f ns after clk_a rise, clk_b %0d", $realtime - clk_a_rise, clk_b);
+        if (measuring) begin
+            $display("PHASE a_to_b %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_a_sync1 clock",
+                     $realtime - clk_a_rise, clk_b, $realtime - a_sample);
+            latency_to_b = $realtime - cfg_rise;
+            a_change     = $realtime;
+            a_pending    = 1'b1;
+        end
 
     always @(negedge b_want)
-        if (measuring)
-            $display("PHASE b_to_a %.3f ns after clk_a rise, clk_b %0d", $realtime - clk_a_rise, clk_b);
+        if (measuring) begin
+            $display("PHASE b_to_a %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_b_sync1 clock",
+                     $realtime - clk_a_rise, clk_b, $realtime - b_sample);
+            b_change  = $realtime;
+            b_pending = 1'b1;
+        end
+
+    always @(posedge a_clock) begin
+        a_sample      = $realtime;
+        a_clock_delay = $realtime - clk_a_fall;
+        if (a_pending)
+            $display("MARGIN a_to_b %.3f ns before u_a_sync1 clock", $realtime - a_change);
+        a_pending = 1'b0;
+    end
+
+    always @(posedge b_clock) begin
+        b_sample = $realtime;
+        if (b_pending)
+            $display("MARGIN b_to_a %.3f ns before u_b_sync1 clock", $realtime - b_change);
+        b_pending = 1'b0;
+    end
 
     // ==================================================================
     // Register port
@@ -108,6 +262,15 @@ module rate_switch_tb;
         end
     endtask
 
+    // The new phase takes effect at the second falling edge
+    task set_cfg_phase;
+        input integer phase;
+        begin
+            cfg_phase = wrap(phase);
+            wait_cfg(2);
+        end
+    endtask
+
     task report_net;
         input [8*12-1:0] name;
         input real       high_min;
@@ -127,6 +290,9 @@ module rate_switch_tb;
 
     reg     [31:0] data;
     integer        pair;
+    integer        step;
+    integer        forced_phase;
+    integer        aim;
 
     initial begin
         errors        = 0;
@@ -134,12 +300,24 @@ module rate_switch_tb;
         switches_to_a = 0;
         period_b_min  = 1.0e9;
         period_a_max  = 0.0;
-        quiet_inputs;
+        cfg_phase     = phase_to_b(SWITCH_PAIRS);
 
+        // +cfg_phase=N holds every access at one phase, to choose the phases again
+        if (!$value$plusargs("cfg_phase=%d", forced_phase))
+            forced_phase = -1;
+        if (forced_phase >= 0)
+            cfg_phase = wrap(forced_phase);
+        quiet_inputs;
+        rst_core_n = 1'b0;
+        rst_obs_n  = 1'b0;
+        rst_cfg_n  = 1'b0;
+
+        // Resets are released together, RESET_PHASE after a clk_a rising edge
+        #(wrap(CLK_A_HALF + RESET_PHASE - RESET_HOLD) / 1000.0);
         functional_reset;
         measuring = 1'b1;
 
-        // Pulses of the running clk_a before any switch set the static reference
+        // Pulses of the running clk_a before any switch give its own distortion
         #100.0;
         steady = 1'b1;
         wait_cfg(4);
@@ -160,12 +338,27 @@ module rate_switch_tb;
         end
         steady = 1'b0;
 
-        // Gaps of two cfg_clk cycles step the select phase by 2.344 ns
         for (pair = 0; pair < SWITCH_PAIRS; pair = pair + 1) begin
-            wait_cfg(2 * pair + 1);
+            if (forced_phase < 0)
+                set_cfg_phase(phase_to_b(pair));
             switch_rate(1'b1);
-            wait_cfg(2 * pair + 2);
+            if (forced_phase < 0)
+                set_cfg_phase(phase_to_a(pair));
             switch_rate(1'b0);
+        end
+
+        // Bad input for the timing checks: the select falls at u_a_sync1 in
+        // steps of AIM_STEP ps before its clock edge, across its window
+        if ($test$plusargs("aim_at_sync")) begin
+            for (step = 0; step < AIM_STEPS; step = step + 1) begin
+                aim = CLK_A_HALF + $rtoi((a_clock_delay - latency_to_b) * 1000.0) - step * AIM_STEP;
+                $display("AIM a_to_b %.3f ns before u_a_sync1 clock", step * AIM_STEP / 1000.0);
+                set_cfg_phase(aim);
+                switch_rate(1'b1);
+                set_cfg_phase(phase_to_a(0));
+                switch_rate(1'b0);
+            end
+            set_cfg_phase(phase_to_b(SWITCH_PAIRS));
         end
         wait_cfg(4);
 

@@ -2,13 +2,18 @@
 # ------------------------------------------------------------------
 # judge.py    Verdict on the scan-shift simulation log
 # ------------------------------------------------------------------
-"""Usage: judge.py LOG LABEL NETLIST VIOLATIONS ON_CELLS
+"""Usage: judge.py LOG LABEL NETLIST TIMING_SUMMARY
 
-Timing-check violations are counted, not judged: the SRAM inputs follow
-the shifted flops, and a violation that matters corrupts a chain."""
+A run passes when every chain returns its zeros, ones and alternating
+bits after exactly its length, with no unknown bit, and when no timing
+check fired anywhere in the netlist, on standard cells or SRAMs."""
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import timing_checks  # noqa: E402
 
 CHAINS = 8
 BLOCKS = ("zeros", "ones", "alternating", "flush")
@@ -20,11 +25,9 @@ def fail(label, message):
 
 
 def main(argv):
-    if len(argv) != 6:
-        sys.exit("usage: judge.py LOG LABEL NETLIST VIOLATIONS ON_CELLS")
-    log, label, netlist, violations, on_cells = argv[1:]
-    if not violations.isdigit() or not on_cells.isdigit():
-        fail(label, "no count of timing-check violations in %s" % log)
+    if len(argv) != 5:
+        sys.exit("usage: judge.py LOG LABEL NETLIST TIMING_SUMMARY")
+    log, label, netlist, summary_path = argv[1:]
     try:
         text = open(log).read()
     except OSError as error:
@@ -57,15 +60,19 @@ def main(argv):
 
     summary = "8 chains of %s flops (%d in all), netlist %s" % ("/".join(str(value) for value in lengths),
                                                                sum(lengths), netlist)
-    if int(violations):
-        summary += ", %s timing-check violations (%s on standard cells, the rest on SRAMs)" % (violations, on_cells)
+    timing, examples = timing_checks.verdict(summary_path)
+    problems = []
     if bad:
-        print("FAIL scan_shift %s: %d faults, %s" % (label, len(bad), summary))
-        for line in bad[:16]:
+        problems.append("%d faults" % len(bad))
+    if timing:
+        problems.append(timing)
+    if problems:
+        print("FAIL scan_shift %s: %s, %s" % (label, " and ".join(problems), summary))
+        for line in bad[:16] + examples:
             print("  " + line)
         sys.exit(1)
-    print("PASS scan_shift %s: zeros, ones and alternating intact after exactly each chain's length, %s"
-          % (label, summary))
+    print("PASS scan_shift %s: zeros, ones and alternating intact after exactly each chain's length, "
+          "no timing-check violation, %s" % (label, summary))
 
 
 if __name__ == "__main__":
