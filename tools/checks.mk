@@ -31,16 +31,38 @@ SDF_PICK_fast = min
 # check states. Only the final netlist has SPEF, and the others take wire-load estimates.
 check_spef = $(if $(filter $(CHECK_FINAL),$(1)),$(wildcard $(BUILD)/final/flamingo_dpd_$(2).spef))
 
+# The simulator matches none of the SRAM checks as OpenSTA writes them, with the Liberty condition on
+# both ports, so the SRAM models would keep their fixed 1.0 ns limits. The SRAM entries are rewritten
+# under the models' own conditions. SRAM_SDF_OPTIONS = --keep leaves them as written.
+CHECK_SRAM_MODELS = $(filter %_c2_bm_bist.v,$(CHECK_MODELS))
+SRAM_SDF_OPTIONS ?=
+
 # $(call check_sdf,NETLIST,CORNER,SPEF,DIR,NAME): SDF of the netlist at a corner
 define check_sdf
-	NETLIST=$(1) CORNER=$(2) SPEF=$(3) SDF=$(4)/delays.sdf $(CHECK_STA) tests/common/write_sdf.tcl \
-	    > $(4)/sdf.log 2>&1 || { tail -n 20 $(4)/sdf.log; echo "FAIL $(5): no SDF, log $(4)/sdf.log"; exit 1; }
+	NETLIST=$(1) CORNER=$(2) SPEF=$(3) SDF=$(4)/sta.sdf $(CHECK_STA) tests/common/write_sdf.tcl \
+	    > $(4)/sdf.log 2>&1 || { tail -n 20 $(4)/sdf.log; echo "FAIL $(5): no SDF, log $(4)/sdf.log"; exit 1; }; \
+	python3 tests/common/sram_sdf.py $(4)/sta.sdf $(4)/delays.sdf $(CHECK_SRAM_MODELS) $(SRAM_SDF_OPTIONS) \
+	    >> $(4)/sdf.log 2>&1 || { tail -n 5 $(4)/sdf.log; echo "FAIL $(5): SRAM checks not rewritten, log $(4)/sdf.log"; exit 1; }
 endef
 
-# $(call check_annotation,LOG,NAME): every cell of the SDF found, every delay placed
+# $(call check_annotation,LOG,NAME): every cell of the SDF found, every delay and timing check placed
 define check_annotation
 	grep -Eq '^\[sdf\] .*\(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\1 applied\).*, 0 unresolved\).*parse errors 0;' $(1) \
-	    || { grep '^\[sdf\]' $(1); echo "FAIL $(2): SDF not applied in full, log $(1)"; exit 1; }
+	    || { grep '^\[sdf\]' $(1); echo "FAIL $(2): SDF not applied in full, log $(1)"; exit 1; }; \
+	grep -Eq '^\[sdf\] .*; TIMINGCHECK ([0-9]+) \(\1 applied\);' $(1) \
+	    || { grep '^\[sdf\]' $(1); echo "FAIL $(2): SDF timing checks not applied in full, log $(1)"; exit 1; }
+endef
+
+# $(call check_timing,LOG,REPORT,SUMMARY): the simulator's count and report of timing-check violations,
+# restated for the judges in tests/common/timing_checks.py
+define check_timing
+	{ echo "violations $$(sed -n 's/^\[tchk\] timing checks .*: \([0-9][0-9]*\) violation(s) on .*/\1/p' $(1))"; \
+	  echo "unit $$(sed -n 's/^\[tchk\] timing checks (.*unit \([0-9]*[a-z]*\)).*/\1/p' $(1))"; \
+	  if [ "$$(head -n 1 $(2) 2>/dev/null | tr '\t' ' ')" = "t instance cell check t_ref t_event limit short_by" ]; then \
+	      awk -F'\t' 'NR > 1 { rows++; if ($$3 ~ /^sg13g2_/) cells++; else macros++ } \
+	          NR > 1 && NR <= 6 { print "example", $$4, $$2, $$3, $$1, $$7, $$8 } \
+	          END { print "rows", rows + 0; print "on_cells", cells + 0; print "on_macros", macros + 0 }' $(2); \
+	  else echo "rows unreadable"; fi; } > $(3)
 endef
 
 .PHONY: checks check-rate-switch check-scan-shift check-power check-selftest
@@ -54,27 +76,33 @@ checks: check-rate-switch check-scan-shift check-power
 RATE_SWITCH_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/synth/flamingo_dpd.v)
 RATE_SWITCH_CORNERS ?= slow fast
 
-RATE_SWITCH_PROBES = SWITCH_OUT=u_clocking.u_core_switch.u_or.X \
-                     MUX_OUT=u_clocking.u_core_test_mux.u_mux.X \
+# The first candidate found is probed: the NAND output stages, else the AND-OR switch and mux2 cell.
+RATE_SWITCH_PROBES = SWITCH_OUT=u_clocking.u_core_switch.u_out.Y,u_clocking.u_core_switch.u_or.X \
+                     MUX_OUT=u_clocking.u_core_test_mux.u_out.Y,u_clocking.u_core_test_mux.u_mux.X \
                      A_WANT=u_clocking.u_core_switch.u_a_sync1.D \
-                     B_WANT=u_clocking.u_core_switch.u_b_sync1.D
+                     B_WANT=u_clocking.u_core_switch.u_b_sync1.D \
+                     A_CLOCK=u_clocking.u_core_switch.u_a_sync1.CLK \
+                     B_CLOCK=u_clocking.u_core_switch.u_b_sync1.CLK
 
 check-rate-switch: $(addprefix check-rate-switch-,$(RATE_SWITCH_CORNERS))
 
-# The select crosses into both clock domains at any phase. Timing checks stay off, because a
-# synchronizer flop caught in its window would turn the whole core clock unknown.
+# The raw shortest high and low pulse at the switch output is judged against half a clk_a period to the
+# picosecond, and the test-mux output is reported beside it, not judged. Timing checks are on, and any
+# violation fails the run. The bench locks cfg_clk and obs_clk to clk_a so that no crossing lands in a
+# flop's window, and RATE_SWITCH_PLUSARGS=+aim_at_sync steps the select into u_a_sync1's window.
 check-rate-switch-%:
 	@dir=$(CHECKS_DIR)/rate_switch/$*; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/common/probes.py $(RATE_SWITCH_NETLIST) $$dir/probes.vh $(RATE_SWITCH_PROBES) \
+	python3 tests/rate_switch/switch_probes.py $(RATE_SWITCH_NETLIST) $$dir/probes.vh $(RATE_SWITCH_PROBES) \
 	    > $$dir/probes.log 2>&1 || { cat $$dir/probes.log; echo "FAIL rate_switch $*: probes not found"; exit 1; }; \
 	$(call check_sdf,$(RATE_SWITCH_NETLIST),$*,$(call check_spef,$(RATE_SWITCH_NETLIST),$*),$$dir,rate_switch $*); \
-	$(CHECK_SIM) --top rate_switch_tb -notimingchecks \
-	    -sdf $(SDF_PICK_$*):rate_switch_tb.dut=$$dir/delays.sdf -I $$dir -I tests/common \
+	$(CHECK_SIM) --top rate_switch_tb -sdf $(SDF_PICK_$*):rate_switch_tb.dut=$$dir/delays.sdf \
+	    -tchk_report $$dir/timing_checks.tsv $(RATE_SWITCH_PLUSARGS) -I $$dir -I tests/common \
 	    tests/rate_switch/rate_switch_tb.v tests/rate_switch/pulse_monitor.v \
 	    $(RATE_SWITCH_NETLIST) $(CHECK_MODELS) > $$dir/sim.log 2>&1 \
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL rate_switch $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,rate_switch $*); \
-	python3 tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log
+	$(call check_timing,$$dir/sim.log,$$dir/timing_checks.tsv,$$dir/timing_checks.txt); \
+	python3 tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log $$dir/timing_checks.txt
 
 # ==================================================================
 # Scan shift
@@ -82,8 +110,11 @@ check-rate-switch-%:
 
 # A netlist before the clock tree has skews of several nanoseconds, which no shift survives. It is
 # shifted with unit delays (clock to output of every flop), and a netlist with its tree at both corners.
+# A run fails on any timing-check violation, on standard cells and SRAMs alike. With unit delays the
+# checks keep the models' own limits. SCAN_SHIFT_SPEF gives parasitics to a netlist other than the final.
 SCAN_SHIFT_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/place/flamingo_dpd.v)
 SCAN_SHIFT_RUNS    ?= $(if $(filter $(CHECK_FINAL) $(CHECK_CTS),$(SCAN_SHIFT_NETLIST)),slow fast,unit)
+SCAN_SHIFT_SPEF    ?=
 
 check-scan-shift: $(addprefix check-scan-shift-,$(SCAN_SHIFT_RUNS))
 
@@ -96,7 +127,7 @@ check-scan-shift-%:
 	        || { cat $$dir/sdf.log; echo "FAIL scan_shift unit: no SDF"; exit 1; }; \
 	    pick=max; \
 	else \
-	    $(call check_sdf,$(SCAN_SHIFT_NETLIST),$*,$(call check_spef,$(SCAN_SHIFT_NETLIST),$*),$$dir,scan_shift $*); \
+	    $(call check_sdf,$(SCAN_SHIFT_NETLIST),$*,$(or $(SCAN_SHIFT_SPEF),$(call check_spef,$(SCAN_SHIFT_NETLIST),$*)),$$dir,scan_shift $*); \
 	    pick=$(SDF_PICK_$*); \
 	fi; \
 	$(CHECK_SIM) --top scan_shift_tb -sdf $$pick:scan_shift_tb.dut=$$dir/delays.sdf \
@@ -104,9 +135,8 @@ check-scan-shift-%:
 	    $(SCAN_SHIFT_NETLIST) $(CHECK_MODELS) > $$dir/sim.log 2>&1 \
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL scan_shift $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,scan_shift $*); \
-	violations=$$(sed -n 's/^\[tchk\].*: \([0-9]*\) violation.*/\1/p' $$dir/sim.log); \
-	on_cells=$$(awk -F'\t' 'NR > 1 && $$3 ~ /^sg13g2_/' $$dir/timing_checks.tsv | wc -l); \
-	python3 tests/scan_shift/judge.py $$dir/sim.log $* $(SCAN_SHIFT_NETLIST) "$$violations" "$$on_cells"
+	$(call check_timing,$$dir/sim.log,$$dir/timing_checks.tsv,$$dir/timing_checks.txt); \
+	python3 tests/scan_shift/judge.py $$dir/sim.log $* $(SCAN_SHIFT_NETLIST) $$dir/timing_checks.txt
 
 # ==================================================================
 # Power
@@ -115,7 +145,9 @@ check-scan-shift-%:
 # Typical corner. The window starts are those of tests/power/power_tb.v, here in ps.
 # Before the clock tree the gated branches lag the free one by more than a flop's clock to output,
 # so a netlist before layout runs with unit delays, which also leave out glitches. Without a typical
-# SPEF the slow one (maximum RC) stands in.
+# SPEF the slow one (maximum RC) stands in. Timing checks are on in both windows, and any violation
+# fails the check. The bench locks cfg_clk and obs_clk to clk_a, so that no crossing can drift into
+# a synchronizer's window.
 POWER_NETLIST   ?= $(or $(CHECK_TREE),$(BUILD)/synth/flamingo_dpd.v)
 POWER_SPEF      ?= $(or $(call check_spef,$(POWER_NETLIST),typ),$(call check_spef,$(POWER_NETLIST),slow))
 POWER_DELAYS    ?= $(if $(filter $(CHECK_FINAL) $(CHECK_CTS),$(POWER_NETLIST)),sdf,unit)
@@ -134,11 +166,13 @@ check-power:
 	for window in idle full; do \
 	    if [ $$window = idle ]; then from=$(POWER_IDLE_FROM); stop=+idle_only; \
 	    else from=$(POWER_FULL_FROM); stop=; fi; \
-	    $(CHECK_SIM) --top power_tb -notimingchecks -sdf $(SDF_PICK_typ):power_tb.dut=$$dir/delays.sdf \
+	    $(CHECK_SIM) --top power_tb -sdf $(SDF_PICK_typ):power_tb.dut=$$dir/delays.sdf \
+	        -tchk_report $$dir/timing_checks_$$window.tsv \
 	        --activity $$dir/$$window.saif --activity-scope power_tb.dut --activity-from $$from $$stop \
 	        -I tests/common tests/power/power_tb.v $(POWER_NETLIST) $(CHECK_MODELS) > $$dir/sim_$$window.log 2>&1 \
 	        || { tail -n 20 $$dir/sim_$$window.log; echo "FAIL power: $$window simulation stopped"; exit 1; }; \
 	    $(call check_annotation,$$dir/sim_$$window.log,power); \
+	    $(call check_timing,$$dir/sim_$$window.log,$$dir/timing_checks_$$window.tsv,$$dir/timing_$$window.txt); \
 	    python3 tests/power/saif_pins.py $(POWER_NETLIST) $$dir/$$window.saif power_tb/dut $$dir/$${window}_pins.saif \
 	        > $$dir/saif_$$window.log 2>&1 || { cat $$dir/saif_$$window.log; echo "FAIL power: $$window activity"; exit 1; }; \
 	    NETLIST=$(POWER_NETLIST) SAIF=$$dir/$${window}_pins.saif SCOPE=power_tb/dut SPEF=$(POWER_SPEF) \
@@ -156,16 +190,25 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
 check-selftest:
 	@rm -rf $(SELFTEST_DIR); mkdir -p $(SELFTEST_DIR)
+
+# A bad switch must leave a pulse under 4 ns, far below what the clock cells' rise and fall skew takes
+# off a half period. The aimed run steps the select across u_a_sync1's setup window on the good netlist.
 	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
-	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse" $(SELFTEST_DIR)/rate_switch.log \
+	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse [0-3]\.[0-9]+ ns" $(SELFTEST_DIR)/rate_switch.log \
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR) \
 	    RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/bad_switch.v
 	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) rising $(SELFTEST_DIR)/rising_switch.v
 	@for corner in $(RATE_SWITCH_CORNERS); do \
-	    tests/common/expect_fail.sh "FAIL rate_switch $$corner: shortest pulse" $(SELFTEST_DIR)/rising_$$corner.log \
+	    tests/common/expect_fail.sh "FAIL rate_switch $$corner: shortest pulse [0-3]\.[0-9]+ ns" \
+	        $(SELFTEST_DIR)/rising_$$corner.log \
 	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/rising \
 	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/rising_switch.v || exit 1; \
 	done
+	@tests/common/expect_fail.sh "FAIL rate_switch slow: [0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
+	    $(SELFTEST_DIR)/rate_switch_aim.log \
+	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR)/aim RATE_SWITCH_PLUSARGS=+aim_at_sync
+	@grep -q "^    setup u_clocking\.u_core_switch\.u_a_sync1 " $(SELFTEST_DIR)/rate_switch_aim.log \
+	    || { echo "FAIL selftest: no setup violation on u_a_sync1 from the aimed select"; exit 1; }
 	@python3 tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace > /dev/null
 	@for fault in sce sync; do \
 	    if [ $$fault = sce ]; then verdict="FAIL scan_shift unit: [0-9]+ faults"; \
@@ -176,7 +219,28 @@ check-selftest:
 	        $(MAKE) --no-print-directory check-scan-shift CHECKS_DIR=$(SELFTEST_DIR)/$$fault \
 	        SCAN_SHIFT_NETLIST=$(SELFTEST_DIR)/bad_scan_$$fault.v SCAN_SHIFT_RUNS=unit || exit 1; \
 	done
+	@tests/common/expect_fail.sh "FAIL scan_shift fast: SDF timing checks not applied in full" \
+	    $(SELFTEST_DIR)/scan_shift_conditions.log \
+	    $(MAKE) --no-print-directory check-scan-shift-fast CHECKS_DIR=$(SELFTEST_DIR)/conditions SRAM_SDF_OPTIONS=--keep
+
+# A hold delay cell taken out makes no bad input here. The early data change falls outside the capture
+# window, which the kit's negative SRAM setup places after the clock edge and the flops' negative hold
+# before it, so the simulator sees a capture that met its setup and reports nothing. The clock fault
+# makes a subtree's clock lag its neighbours, which lands data inside the windows. It needs a clock tree.
+	@python3 tests/scan_shift/make_bad_scan.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
+	    clock $(SELFTEST_DIR)/bad_scan_clock.v
+	@tests/common/expect_fail.sh "FAIL scan_shift slow: .*[0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
+	    $(SELFTEST_DIR)/scan_shift_clock.log \
+	    $(MAKE) --no-print-directory check-scan-shift-slow CHECKS_DIR=$(SELFTEST_DIR)/clock \
+	    SCAN_SHIFT_NETLIST=$(SELFTEST_DIR)/bad_scan_clock.v \
+	    SCAN_SHIFT_SPEF=$(call check_spef,$(SCAN_SHIFT_NETLIST),slow)
 	@python3 tests/power/make_open_gates.py $(POWER_NETLIST) $(SELFTEST_DIR)/open_gates.v
 	@tests/common/expect_fail.sh "FAIL power: idle/full" $(SELFTEST_DIR)/power.log \
 	    $(MAKE) --no-print-directory check-power CHECKS_DIR=$(SELFTEST_DIR) \
 	    POWER_NETLIST=$(SELFTEST_DIR)/open_gates.v POWER_DELAYS=$(POWER_DELAYS) POWER_SPEF=$(POWER_SPEF)
+	@python3 tests/scan_shift/make_bad_scan.py $(POWER_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
+	    clock $(SELFTEST_DIR)/power_clock.v
+	@tests/common/expect_fail.sh "FAIL power: [0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
+	    $(SELFTEST_DIR)/power_clock.log \
+	    $(MAKE) --no-print-directory check-power CHECKS_DIR=$(SELFTEST_DIR)/clock \
+	    POWER_NETLIST=$(SELFTEST_DIR)/power_clock.v POWER_DELAYS=$(POWER_DELAYS) POWER_SPEF=$(POWER_SPEF)
