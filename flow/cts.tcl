@@ -104,37 +104,68 @@ foreach gate {act rec eng obs} {
 }
 
 # Sets rows of cells side by side, the first row centred on the point and each further row
-# one row lower. Detailed placement legalizes them afterwards.
-proc place_rows {rows point} {
+# one row lower. They are fixed where they are set, and detailed placement moves other cells.
+proc place_rows {rows point {gap 0}} {
     global block dbu
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set first [lindex $rows 0]
     set width 0
     foreach name $first {
-        incr width [[[$block findInst $name] getMaster] getWidth]
+        incr width [expr {[[[$block findInst $name] getMaster] getWidth] + $gap}]
     }
-    set y [expr {round([lindex $point 1])}]
+
+    # Rows from the one nearest the point downwards, each cell on the site grid and fixed at
+    # once, so that legalization moves the other cells round them.
+    set candidates {}
+    foreach row [$block getRows] {
+        lappend candidates [list [abs_distance [lindex [$row getOrigin] 1] [lindex $point 1]] $row]
+    }
+    set row [lindex [lsort -real -index 0 $candidates] 0 1]
     foreach names $rows {
-        set x [expr {round([lindex $point 0] - $width / 2.0)}]
+        lassign [$row getOrigin] row_x row_y
+        set x [expr {$row_x + round(([lindex $point 0] - $width / 2.0 - $row_x) / $site_width) * $site_width}]
         foreach name $names {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 error "cts: no clock root cell $name"
             }
-            $inst setPlacementStatus PLACED
-            $inst setLocation $x $y
-            incr x [[$inst getMaster] getWidth]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus FIRM
+            incr x [expr {[[$inst getMaster] getWidth] + $gap}]
         }
-        incr y [expr {-$row_height}]
+        set row [row_below $row]
     }
     puts [format "cts: %-36s to %8.1f %8.1f um" [lindex $first end] \
         [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
 }
 
+proc abs_distance {a b} {
+    return [expr {abs($a - $b)}]
+}
+
+proc row_below {row} {
+    global block
+    set y [lindex [$row getOrigin] 1]
+    set x [lindex [$row getOrigin] 0]
+    set best ""
+    foreach other [$block getRows] {
+        lassign [$other getOrigin] other_x other_y
+        if {$other_y < $y && ($best eq "" || $other_y > [lindex [$best getOrigin] 1])} {
+            set best $other
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no row below y $y"
+    }
+    return $best
+}
+
 # The test muxes go to the centre of every sink of their domain. Each clock edge leaves one
 # NAND gate of a pair rising and the other falling, and the two cancel only while their loads
 # match, so the gates on the clk_a path sit in one row in path order with short nets between
-# them. The switch flops and the select and scan inputs go on the rows below.
+# them, two sites apart, so that the ECO can give each the next size in place. The switch flops
+# and the select and scan inputs go on the rows below.
 set switch u_clocking.u_core_switch
 set mux    u_clocking.u_core_test_mux
 place_rows [list \
@@ -142,7 +173,7 @@ place_rows [list \
     [list $switch.u_b_nand $switch.u_a_inv $switch.u_b_inv $mux.u_in1_nand $mux.u_select_inv] \
     [list $switch.u_a_sync1 $switch.u_a_sync2] \
     [list $switch.u_b_sync1 $switch.u_b_sync2]] \
-    [centroid [clock_leaves [output_net $mux.u_out Y]]]
+    [centroid [clock_leaves [output_net $mux.u_out Y]]] [expr {round(0.96 * $dbu)}]
 foreach domain {obs cfg} {
     set mux u_clocking.u_${domain}_test_mux
     place_rows [list [list $mux.u_in0_nand $mux.u_out] [list $mux.u_in1_nand $mux.u_select_inv]] \

@@ -30,12 +30,13 @@ foreach mode $modes {
 # One extraction serves both corners, since the platform's rules hold one model. It is read back
 # for each corner, as the timing views are.
 proc extract_corners {spef} {
-    global scenes
+    global scenes extra_scenes
     extract_routed $spef
-    foreach scene $scenes {
+    foreach scene [concat $scenes $extra_scenes] {
         read_spef -corner $scene $spef
     }
 }
+set extra_scenes {}
 set final_spef $out_dir/parasitics.spef
 extract_corners $final_spef
 
@@ -53,54 +54,70 @@ proc violations {} {
     return [list $setup $hold [string length [string trim $electrical]]]
 }
 
-lassign [violations] setup_before hold_before electrical_before
-set summary [list [format "before  setup %7.3f ns  hold %7.3f ns  electrical report %s" \
-    $setup_before $hold_before [expr {$electrical_before ? "not empty" : "empty"}]]]
+set summary {}
 
 # ==================================================================
-# Repair
+# Changes on the routed design
 # ==================================================================
 
 # Cells as they stand, so that the nets of new, resized and moved cells can be routed again.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 proc cell_states {} {
     global block
     set states {}
     foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set states [$inst getName] [cell_state $inst]
     }
     return $states
 }
 
-if {$setup_before < 0.0 || $hold_before < 0.0 || $electrical_before} {
-    set before [cell_states]
+proc eco_begin {} {
     remove_fillers
     global_route -start_incremental
+    return [cell_states]
+}
 
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
-
-    # Unchanged cells stay where they are while the new ones are legalized.
+# Unchanged cells stay where they are while new and resized ones are legalized, and every net
+# of a changed or moved cell is routed again. Cells named in STAY keep their place instead, and
+# their neighbours make room. Returns the number of nets routed again.
+proc eco_finish {before {stay {}}} {
+    global block out_dir final_spef
     set after [cell_states]
-    set locked {}
+    set held {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+        set name   [$inst getName]
+        set status [$inst getPlacementStatus]
+        set same   [expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]}]
+        if {[llength $stay]} {
+            if {$name in $stay && $status eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held [list $inst PLACED]
+            }
+        } elseif {$same && $status eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend held [list $inst PLACED]
+        } elseif {!$same && $status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend held [list $inst FIRM]
         }
     }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach entry $held {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
     }
 
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq \
-                [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -115,20 +132,102 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $electrical_before} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets routed again"
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out_dir/eco_drc.rpt
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-
     extract_corners $final_spef
+    return [dict size $touched]
+}
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+lassign [violations] setup_before hold_before electrical_before
+lappend summary [format "before  setup %7.3f ns  hold %7.3f ns  electrical report %s" \
+    $setup_before $hold_before [expr {$electrical_before ? "not empty" : "empty"}]]
+
+if {$setup_before < 0.0 || $hold_before < 0.0 || $electrical_before} {
+    set before [eco_begin]
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+    set rerouted [eco_finish $before]
+
     lassign [violations] setup_after hold_after electrical_after
     lappend summary [format "after   setup %7.3f ns  hold %7.3f ns  electrical report %s, %d nets rerouted" \
-        $setup_after $hold_after [expr {$electrical_after ? "not empty" : "empty"}] [dict size $touched]]
+        $setup_after $hold_after [expr {$electrical_after ? "not empty" : "empty"}] $rerouted]
 } else {
-    lappend summary "nothing to repair: the routed design is written unchanged"
+    lappend summary "nothing to repair"
+}
+
+# ==================================================================
+# Clock switch balance
+# ==================================================================
+
+# After the repair, which leaves the clock path alone, the NAND2 gates of the switch and of the
+# test-mux input that loads it are resized or have their inputs swapped, until the delays after
+# a rising and a falling clk_a edge are equal at both corners. Routing moves the result by a few
+# picoseconds that no prediction foresees, so up to eight configurations are routed, each once,
+# in the order of the predicted result, and the best one is kept. A changed gate keeps its place.
+# Routing all 64 configurations (run R5) reached 0 ps at the slow corner in none of them.
+source [file join [file dirname [info script]] balance_switch.tcl]
+balance_prepare u_clocking.u_core_switch.u_out u_clocking.u_core_test_mux.u_out $final_spef
+
+proc balance_text {measure} {
+    set parts {}
+    dict for {scene values} $measure {
+        lappend parts [format "%s switch %+d ps, test mux %+d ps" [string map {balance_ ""} $scene] {*}$values]
+    }
+    return [join $parts ", "]
+}
+
+proc balance_off {measure} {
+    set off 0
+    dict for {scene values} $measure {
+        incr off [expr {abs([lindex $values 0])}]
+    }
+    return $off
+}
+
+set measure [balance_check_measure]
+lappend summary "balance before: [balance_text $measure] (rise minus fall delay)"
+set visited [list [balance_config]]
+set best    [list [balance_off $measure] [balance_config] $measure]
+for {set round 1} {$round <= 8 && [balance_off $measure] > 0} {incr round} {
+    set before  [eco_begin]
+    set changed [balance_search $measure $visited]
+    if {![llength $changed]} {
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        lappend summary "balance round $round: no configuration left"
+        break
+    }
+    set rerouted [eco_finish $before $changed]
+    set measure  [balance_check_measure]
+    lappend visited [balance_config]
+    if {[balance_off $measure] < [lindex $best 0]} {
+        set best [list [balance_off $measure] [balance_config] $measure]
+    }
+    lappend summary "balance round $round: changed $changed, $rerouted nets rerouted; [balance_text $measure]"
+}
+
+# Back to the best configuration routed, when the last one was worse
+if {[balance_off $measure] > [lindex $best 0]} {
+    set before  [eco_begin]
+    set changes [balance_changes_to [lindex $best 1]]
+    balance_apply $changes
+    set changed {}
+    foreach change $changes {
+        lappend changed [lindex $change 1]
+    }
+    set rerouted [eco_finish $before [lsort -unique $changed]]
+    set measure  [balance_check_measure]
+    lappend summary "balance back to the best configuration, $rerouted nets rerouted; [balance_text $measure]"
 }
 
 # ==================================================================
