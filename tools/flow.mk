@@ -24,7 +24,6 @@ ROUTE_DEF     := $(BUILD)/route/$(DESIGN).def
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 VIEWS_STAMP   := $(BUILD)/views/views.done
-VIEW_CORNERS  := slow typ fast
 LAYPNR_ID      = $(shell laypnr -version 2>&1 | tail -n 1)
 
 # $(call stamp,FILE,INPUTS,EXTRA TEXT): content hash of the inputs, kept if unchanged.
@@ -117,7 +116,7 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 eco: $(FINAL_DEF)
 
 $(BUILD)/final/inputs.sha: $(ROUTE_DEF) FORCE
-	$(call stamp,$@,$(ROUTE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl,$(LAYPNR_ID))
+	$(call stamp,$@,$(ROUTE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl flow/balance_switch.tcl tests/common/write_sdf.tcl tests/common/corner_libs.tcl,$(LAYPNR_ID))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	$(call run,$(BUILD)/final/eco.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/eco.tcl)
@@ -133,19 +132,69 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(call run,$(BUILD)/final/gds.log,$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $(FINAL_GDS))
 	@tail -n 1 $(BUILD)/final/gds.log
 
-# Abstract, netlist and constraints in one session, then each corner's models in a session of its own.
+# Abstract, netlists and constraints in one session, then each corner's parasitics and models in
+# a session of its own, since with several corners loaded a model takes the slow delays.
+VIEWS_CORNERS   := slow typ fast
+VIEWS_MODES     := mode_a mode_b shift
+VIEWS_SDC        = $(foreach mode,$(VIEWS_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc)
+VIEWS_RELEASE   := $(DESIGN).lef \
+                   $(foreach mode,$(VIEWS_MODES),$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
+VIEWS_COMMITTED := views
+
+.PHONY: views-commit check-views-sdc
+
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): $(FINAL_DEF) $(SDC_FILES) $(FLOW_LIB) flow/views.tcl
-	@mkdir -p $(BUILD)/views
+$(VIEWS_STAMP): $(FINAL_DEF) $(FINAL_GDS) $(SDC_FILES) $(FLOW_LIB) flow/views.tcl
+	@rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
 	$(call run,$(BUILD)/views/views.log,env $(LAYOUT_ENV) VIEWS_CORNER= $(LAYOUT_TOOL) flow/views.tcl)
-	@for corner in $(VIEW_CORNERS); do \
+	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views $$corner > $(BUILD)/views/views_$$corner.log"; \
 	    env $(LAYOUT_ENV) VIEWS_CORNER=$$corner $(LAYOUT_TOOL) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -n 30 $(BUILD)/views/views_$$corner.log; echo "failed, log $(BUILD)/views/views_$$corner.log"; exit 1; }; \
 	done
+	$(call check_views_sdc,$(VIEWS_SDC))
 	@touch $@
 	@ls $(BUILD)/views
+
+# $(call check_views_sdc,FILES): each hand-off SDC stands alone. Outside its comments it sources
+# no file and holds no absolute path, no variable, no Tcl command and no query but the SDC object
+# queries. Brace-quoted names are left out, because flat names may hold a dollar sign or a slash.
+define check_views_sdc
+	@status=0; \
+	for sdc in $(1); do \
+	    if [ ! -s $$sdc ]; then echo "FAIL $$sdc: missing or empty"; status=1; continue; fi; \
+	    body=$$(sed -e 's/^[[:space:]]*#.*//' -e ':a' -e 's/{[^{}]*}//g' -e 'ta' $$sdc); \
+	    found=$$( { \
+	        printf '%s\n' "$$body" | grep -n -w source | sed 's/^/sources a file: /'; \
+	        printf '%s\n' "$$body" | grep -n -E '(^|[[:space:]"=])/' | sed 's/^/absolute path: /'; \
+	        printf '%s\n' "$$body" | grep -n -F '$$' | sed 's/^/variable: /'; \
+	        printf '%s\n' "$$body" | grep -n -E '^[^[:space:]]' \
+	            | grep -v -E '^[0-9]+:(create_clock|create_generated_clock|current_design|set_[a-z_]+)([[:space:]]|$$)' \
+	            | sed 's/^/not an SDC command: /'; \
+	        printf '%s\n' "$$body" | grep -n -o -E '\[[^][:space:]]+' \
+	            | grep -v -E '^[0-9]+:\[(get_ports|get_pins|get_clocks|get_cells|get_nets|list|current_design|all_inputs|all_outputs|all_clocks)$$' \
+	            | sed 's/^/query: /'; \
+	    } ); \
+	    if [ -n "$$found" ]; then \
+	        printf '%s\n' "$$found" | head -n 20 | sed "s|^|FAIL $$sdc: |"; status=1; \
+	    else echo "stands alone: $$sdc"; fi; \
+	done; \
+	exit $$status
+endef
+
+check-views-sdc:
+	$(call check_views_sdc,$(VIEWS_SDC))
+
+# The release's abstract, constraints and timing models into views/, where sign-off compares them
+# with the next build. The netlists, parasitics and GDS stay in the build.
+views-commit: $(VIEWS_STAMP)
+	@mkdir -p $(VIEWS_COMMITTED)
+	@for file in $(VIEWS_RELEASE); do cp $(BUILD)/views/$$file $(VIEWS_COMMITTED)/$$file || exit 1; done
+	@for file in $(VIEWS_COMMITTED)/*; do \
+	    case " $(VIEWS_RELEASE) " in *" $${file#$(VIEWS_COMMITTED)/} "*) ;; *) echo "not in the release: $$file";; esac; \
+	done
+	@ls -l $(VIEWS_COMMITTED)
 
 final: $(FINAL_GDS) views picture
 
