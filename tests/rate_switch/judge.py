@@ -12,6 +12,12 @@ way and reported beside it, but not judged. The duty-cycle distortion of
 the running clk_a on each net before the first switch, (shortest high -
 shortest low) / 2, is printed as information only.
 
+rst_core_n is also asserted in the high time of the running core clock, on
+clk_a and on clk_b, at least six phases each and one of them within 0.2 ns
+of the rising edge, and held for at least 300 ns. The pulses from that
+rising edge until the core clock runs again are reported apart and held to
+the same limit.
+
 Timing checks run with the delays, and any violation fails the run, as
 does a summary of them that cannot be read."""
 
@@ -27,6 +33,9 @@ PERIOD_B         = 16.276
 PERIOD_A         = 8.138
 MIN_SWITCHES     = 7
 MIN_PHASES       = 4
+MIN_RESET_PHASES = 6
+EARLY_RESET_NS   = 0.2
+CORE_RESET_NS    = 300.0
 
 NETS = (("switch_out", "switch output", True),
         ("mux_out", "test-mux output", False))
@@ -66,8 +75,10 @@ def main(argv):
                                [int(match.group(8)), int(match.group(9))]
     switches = re.search(r"^RESULT switches a_to_b (\d+) b_to_a (\d+) b_period_ns ([\d.]+) a_period_ns ([\d.]+)\s*$",
                          text, flags=re.M)
+    resets = re.search(r"^RESULT resets a (\d+) b (\d+) high_min_ns ([\d.]+) low_min_ns ([\d.]+) "
+                       r"high_at_ns ([\d.]+) low_at_ns ([\d.]+) edges (\d+) unknown (\d+)\s*$", text, flags=re.M)
     errors = re.search(r"^RESULT errors (\d+)\s*$", text, flags=re.M)
-    if set(nets) != {name for name, _, _ in NETS} or not switches or not errors:
+    if set(nets) != {name for name, _, _ in NETS} or not switches or not resets or not errors:
         stop("result lines missing from %s" % log)
 
     failures = []
@@ -94,6 +105,35 @@ def main(argv):
     after = [float(value) for value in re.findall(r"^PHASE \w+ [\d.]+ ns .*, ([\d.]+) ns after u_\w+ clock",
                                                   text, flags=re.M)]
     before = [float(value) for value in re.findall(r"^MARGIN \w+ ([\d.]+) ns before", text, flags=re.M)]
+
+    # Core resets
+    reset_phases = {"a": set(), "b": set()}
+    held = []
+    for mode, value, hold in re.findall(r"^RESET (a|b) ([\d.]+) ns after clk_[ab] rise, held ([\d.]+) ns",
+                                        text, flags=re.M):
+        reset_phases[mode].add(round(float(value), 2))
+        held.append(float(hold))
+    resets_a, resets_b = int(resets.group(1)), int(resets.group(2))
+    if len(held) != resets_a + resets_b:
+        failures.append("%d reset lines for %d core resets" % (len(held), resets_a + resets_b))
+    for mode, seen in sorted(reset_phases.items()):
+        if len(seen) < MIN_RESET_PHASES:
+            failures.append("rst_core_n asserted at only %d distinct phases of clk_%s" % (len(seen), mode))
+        elif min(seen) > EARLY_RESET_NS:
+            failures.append("rst_core_n never asserted within %.1f ns of a clk_%s rising edge" % (EARLY_RESET_NS, mode))
+    if held and min(held) < CORE_RESET_NS:
+        failures.append("rst_core_n held for only %.3f ns" % min(held))
+    reset_high, reset_low, reset_high_at, reset_low_at = [float(value) for value in resets.groups()[2:6]]
+    reset_edges, reset_unknown = int(resets.group(7)), int(resets.group(8))
+    reset_shortest = min(reset_high, reset_low)
+    reset_at = reset_high_at if reset_high <= reset_low else reset_low_at
+    if reset_unknown:
+        failures.append("switch output went unknown %d times around the core resets" % reset_unknown)
+    if reset_edges < 4 * (resets_a + resets_b) or reset_shortest > 1.0e8:
+        failures.append("switch output has too few edges (%d) around the core resets to judge" % reset_edges)
+    elif picoseconds(reset_shortest) < HALF_PERIOD_A_PS:
+        failures.insert(0, "shortest pulse %.3f ns at the switch output after a rst_core_n assertion, under the "
+                           "limit of %.3f ns" % (reset_shortest, HALF_PERIOD_A_PS / 1000.0))
 
     # Pulse widths
     details = []
@@ -122,16 +162,21 @@ def main(argv):
     if timing_problem:
         failures.append(timing_problem)
 
-    summary = "%d switches each way, %d and %d select phases, netlist %s, delays %s" \
-        % (min(to_a, to_b), len(phases["a_to_b"]), len(phases["b_to_a"]), netlist, source)
+    summary = "%d switches each way, %d and %d select phases, %d and %d core reset phases, netlist %s, delays %s" \
+        % (min(to_a, to_b), len(phases["a_to_b"]), len(phases["b_to_a"]), len(reset_phases["a"]),
+           len(reset_phases["b"]), netlist, source)
     for message in failures:
         print("FAIL rate_switch %s: %s" % (corner, message))
     if not failures:
-        print("PASS rate_switch %s: shortest pulse %.3f ns at the switch output (limit %.3f ns), "
-              "no timing-check violation, %s" % (corner, judged, HALF_PERIOD_A_PS / 1000.0, summary))
+        print("PASS rate_switch %s: shortest pulse %.3f ns at the switch output (limit %.3f ns), %.3f ns around "
+              "the core resets, no timing-check violation, %s"
+              % (corner, judged, HALF_PERIOD_A_PS / 1000.0, reset_shortest, summary))
     else:
         print("  %s" % summary)
     print("\n".join(details))
+    print("  %-15s high %.3f ns, low %.3f ns, shortest %.3f ns at %.1f ns (judged), %d resets on clk_a and %d on "
+          "clk_b, held %.3f ns or more" % ("core resets", reset_high, reset_low, reset_shortest, reset_at,
+                                           resets_a, resets_b, min(held) if held else 0.0))
     if after and before:
         print("  select at the first synchronizer stages: at least %.3f ns after and %.3f ns before "
               "their clock edges" % (min(after), min(before)))

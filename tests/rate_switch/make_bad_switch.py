@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # make_bad_switch.py    Netlists with a broken clock switch
 # ------------------------------------------------------------------
-"""Usage: make_bad_switch.py NETLIST bypass|rising OUT
+"""Usage: make_bad_switch.py NETLIST bypass|rising|reset OUT
 
 bypass: on each side the gate that the second synchronizer flop enables
         (an AND or a NAND, as built) takes the raw select term in front of
@@ -11,6 +11,9 @@ rising: the inverter in front of the clk_a-side synchronizer clocks, and
         of any clock buffers after it, becomes a buffer with the same
         nets, so that side's enable changes on the rising edge of clk_a,
         while clk_a is high.
+reset:  the enable flops u_a_sync2 and u_b_sync2 take the net on RESET_B
+        of u_a_sync1, so that rst_core_n clears the enables at once and
+        cuts short a pulse of the running clock.
 
 The cells are found through the flops' nets, so a flat netlist of either
 switch structure will do."""
@@ -102,9 +105,27 @@ def invert_to_buffer(text, instances):
         text[block.end(2):]
 
 
+def reset_enables(text, instances):
+    reset = switch_instance(instances, "u_a_sync1").pins.get("RESET_B")
+    if not reset:
+        fail("%su_a_sync1 has no RESET_B connection" % SWITCH)
+    connection = reset + " " if reset.startswith("\\") else reset
+    for side in ("a", "b"):
+        flop = switch_instance(instances, "u_%s_sync2" % side)
+        if flop.pins.get("RESET_B") == reset:
+            fail("%s already takes %s on RESET_B" % (flop.name, reset))
+        block = instance_block(text, flop.name)
+        body, count = re.subn(r"\.RESET_B\s*\((.*?)\)", lambda _: ".RESET_B(%s)" % connection, block.group(2))
+        if count != 1:
+            fail("%s (%s) has %d connections of pin RESET_B" % (flop.name, flop.cell, count))
+        print("%s (%s) pin RESET_B now takes %s" % (flop.name, flop.cell, reset))
+        text = text[:block.start(2)] + body + text[block.end(2):]
+    return text
+
+
 def main(argv):
-    if len(argv) != 4 or argv[2] not in ("bypass", "rising"):
-        sys.exit("usage: make_bad_switch.py NETLIST bypass|rising OUT")
+    if len(argv) != 4 or argv[2] not in ("bypass", "rising", "reset"):
+        sys.exit("usage: make_bad_switch.py NETLIST bypass|rising|reset OUT")
     if not os.path.isfile(argv[1]):
         fail("netlist %s not found" % argv[1])
     modules = netlist.read(argv[1])
@@ -117,9 +138,12 @@ def main(argv):
         for side in ("a", "b"):
             text = rewire(text, instances, side)
         what = "unsynchronized switch"
-    else:
+    elif argv[2] == "rising":
         text = invert_to_buffer(text, instances)
         what = "switch with rising-edge clk_a synchronizer"
+    else:
+        text = reset_enables(text, instances)
+        what = "switch with enables cleared by the reset pin"
 
     with open(argv[3], "w") as handle:
         handle.write(text)

@@ -182,9 +182,10 @@ module rate_switch_tb;
     always @(posedge cfg_clk)
         cfg_rise = $realtime;
 
-    // The select reaches only the first stage of the side it turns off
+    // The select reaches only the first stage of the side it turns off. A core
+    // reset clears RATE_SEL as well, which is no select change and not printed.
     always @(negedge a_want)
-        if (measuring) begin
+        if (measuring && rst_core_n === 1'b1) begin
             $display("PHASE a_to_b %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_a_sync1 clock",
                      $realtime - clk_a_rise, clk_b, $realtime - a_sample);
             latency_to_b = $realtime - cfg_rise;
@@ -193,7 +194,7 @@ module rate_switch_tb;
         end
 
     always @(negedge b_want)
-        if (measuring) begin
+        if (measuring && rst_core_n === 1'b1) begin
             $display("PHASE b_to_a %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_b_sync1 clock",
                      $realtime - clk_a_rise, clk_b, $realtime - b_sample);
             b_change  = $realtime;
@@ -288,6 +289,180 @@ module rate_switch_tb;
         end
     endtask
 
+    // ==================================================================
+    // Core resets
+    // ==================================================================
+
+    localparam integer RESET_PHASES   = 7;
+    localparam integer CORE_RESET_MIN = 300000;
+    localparam integer OBS_PERIOD     = 2 * OBS_HALF;
+    localparam integer CFG_PERIOD     = CFG_HIGH + (CFG_LOW_MIN + CLK_A_PERIOD - 1) / CLK_A_PERIOD * CLK_A_PERIOD;
+    localparam integer CLOCK_CLEAR    = 4000;
+    localparam integer RESTART_FALLS  = 5;
+
+    // Phases after the rising edge of the selected clock, across its high
+    // time. An asserted rst_core_n clears the first stage of a reset
+    // synchronizer before the second, so the second sees its input fall
+    // near a core clock edge at some phases. On the routed netlist the
+    // cfg reset synchronizer into the core fired setup checks from 0.02 to
+    // 0.15 ns (slow) and 0.03 to 0.07 ns (fast), and the core reset
+    // synchronizer at 1.8 ns (slow). The phases here keep out of those
+    // windows, and out of the enable flop's window at the falling edge.
+    function integer reset_phase;
+        input         on_b;
+        input integer index;
+        begin
+            case (index)
+                0:       reset_phase = 180;
+                1:       reset_phase = 200;
+                2:       reset_phase = on_b ? 1200 : 800;
+                3:       reset_phase = on_b ? 3000 : 1300;
+                4:       reset_phase = on_b ? 4500 : 2400;
+                5:       reset_phase = on_b ? 6000 : 3000;
+                default: reset_phase = on_b ? 7200 : 3600;
+            endcase
+        end
+    endfunction
+
+    real    clk_b_rise;
+    real    obs_rise;
+    reg     sweeping;
+    reg     holding;
+    integer stray_edges;
+    integer core_rises;
+    integer resets_a;
+    integer resets_b;
+
+    initial begin
+        obs_rise    = 0.0;
+        sweeping    = 1'b0;
+        holding     = 1'b0;
+        stray_edges = 0;
+        core_rises  = 0;
+        resets_a    = 0;
+        resets_b    = 0;
+    end
+
+    always @(posedge clk_b)
+        clk_b_rise = $realtime;
+
+    always @(posedge obs_clk)
+        obs_rise = $realtime;
+
+    always @(posedge switch_out)
+        core_rises = core_rises + 1;
+
+    always @(switch_out)
+        if (holding)
+            stray_edges = stray_edges + 1;
+
+    // Pulses from the rising edge in which rst_core_n falls until the core
+    // clock runs again
+    pulse_monitor u_reset_monitor (
+        .probe     (switch_out),
+        .measuring (sweeping),
+        .steady    (1'b0)
+    );
+
+    // The obs_clk and cfg_clk sides sample rst_core_n through their own
+    // synchronizers, and RATE_SEL is released on cfg_clk. Each edge of
+    // rst_core_n is placed at least CLOCK_CLEAR from every rising edge of
+    // those clocks, which are locked to clk_a, so that none of their flops
+    // sees it inside a setup, hold, recovery or removal window.
+    function clear_of;
+        input real last_rise;
+        input real period;
+        input real at;
+        real       next_rise;
+        begin
+            next_rise = last_rise;
+            while (next_rise < at - CLOCK_CLEAR / 1000.0)
+                next_rise = next_rise + period;
+            clear_of = next_rise > at + CLOCK_CLEAR / 1000.0;
+        end
+    endfunction
+
+    function clear_at;
+        input real at;
+        begin
+            clear_at = clear_of(obs_rise, OBS_PERIOD / 1000.0, at) &&
+                       clear_of(cfg_rise, CFG_PERIOD / 1000.0, at);
+        end
+    endfunction
+
+    task core_reset;
+        input         on_b;
+        input integer phase;
+        reg           found;
+        real          period;
+        real          selected_rise;
+        real          asserted;
+        integer       rises;
+        integer       falls;
+        begin
+            period = (on_b ? 2 * CLK_A_PERIOD : CLK_A_PERIOD) / 1000.0;
+
+            // Assert in the high time of the selected clock
+            found = 1'b0;
+            while (!found) begin
+                @(negedge clk_a);
+                found = (!on_b || clk_b === 1'b0) && clear_at($realtime + (CLK_A_HALF + phase) / 1000.0);
+            end
+            sweeping = 1'b1;
+            @(posedge clk_a);
+            #(phase / 1000.0);
+            rst_core_n    = 1'b0;
+            asserted      = $realtime;
+            selected_rise = on_b ? clk_b_rise : clk_a_rise;
+
+            // The cut pulse ends within one period, and no edge follows
+            stray_edges = 0;
+            #(period);
+            holding = 1'b1;
+            #(CORE_RESET_MIN / 1000.0 - period);
+
+            // Release at RESET_PHASE, as at start-up
+            found = 1'b0;
+            while (!found) begin
+                @(negedge clk_a);
+                found = clear_at($realtime + (CLK_A_HALF + RESET_PHASE) / 1000.0);
+            end
+            @(posedge clk_a);
+            #(RESET_PHASE / 1000.0);
+            rst_core_n = 1'b1;
+            holding    = 1'b0;
+            $display("RESET %s %.3f ns after %s rise, held %.3f ns, released %.3f ns after clk_a rise",
+                     on_b ? "b" : "a", asserted - selected_rise, on_b ? "clk_b" : "clk_a",
+                     $realtime - asserted, $realtime - clk_a_rise);
+            if (stray_edges != 0) begin
+                $display("ERROR %0d edges at the switch output while rst_core_n was low", stray_edges);
+                errors = errors + 1;
+            end
+
+            // The clk_a side is enabled after two falling edges, and the
+            // third rising edge at the switch output must precede the fifth
+            rises = core_rises;
+            falls = 0;
+            while (core_rises < rises + 3 && falls < RESTART_FALLS) begin
+                @(negedge clk_a);
+                falls = falls + 1;
+            end
+            if (core_rises < rises + 3) begin
+                $display("ERROR core clock not running %0d clk_a falling edges after the release", falls);
+                errors = errors + 1;
+            end else if (u_switch_monitor.period_last < 0.99 * CLK_A_PERIOD / 1000.0 ||
+                         u_switch_monitor.period_last > 1.01 * CLK_A_PERIOD / 1000.0) begin
+                $display("ERROR core period %.3f ns after the release", u_switch_monitor.period_last);
+                errors = errors + 1;
+            end
+            sweeping = 1'b0;
+            if (on_b)
+                resets_b = resets_b + 1;
+            else
+                resets_a = resets_a + 1;
+        end
+    endtask
+
     reg     [31:0] data;
     integer        pair;
     integer        step;
@@ -360,6 +535,20 @@ module rate_switch_tb;
             end
             set_cfg_phase(phase_to_b(SWITCH_PAIRS));
         end
+
+        // rst_core_n at each phase of a running core clock, on clk_a and
+        // on clk_b, after which the core runs on clk_a
+        for (step = 0; step < RESET_PHASES; step = step + 1)
+            core_reset(1'b0, reset_phase(1'b0, step));
+        for (step = 0; step < RESET_PHASES; step = step + 1) begin
+            switch_rate(1'b1);
+            core_reset(1'b1, reset_phase(1'b1, step));
+            reg_read(ADDR_RATE, data);
+            if (data[2:0] !== 3'b000) begin
+                $display("ERROR RATE %08h after a core reset on clk_b", data);
+                errors = errors + 1;
+            end
+        end
         wait_cfg(4);
 
         report_net("switch_out", u_switch_monitor.high_min, u_switch_monitor.low_min,
@@ -372,6 +561,10 @@ module rate_switch_tb;
                    u_mux_monitor.edges, u_mux_monitor.unknown);
         $display("RESULT switches a_to_b %0d b_to_a %0d b_period_ns %.3f a_period_ns %.3f",
                  switches_to_b, switches_to_a, period_b_min, period_a_max);
+        $display("RESULT resets a %0d b %0d high_min_ns %.3f low_min_ns %.3f high_at_ns %.3f low_at_ns %.3f edges %0d unknown %0d",
+                 resets_a, resets_b, u_reset_monitor.high_min, u_reset_monitor.low_min,
+                 u_reset_monitor.high_min_at, u_reset_monitor.low_min_at,
+                 u_reset_monitor.edges, u_reset_monitor.unknown);
         finish_run;
     end
 
