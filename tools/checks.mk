@@ -192,7 +192,8 @@ check-selftest:
 	@rm -rf $(SELFTEST_DIR); mkdir -p $(SELFTEST_DIR)
 
 # A bad switch must leave a pulse under 4 ns, far below what the clock cells' rise and fall skew takes
-# off a half period. The aimed run steps the select across u_a_sync1's setup window on the good netlist.
+# off a half period. With the enables cleared by the reset pin, that pulse must follow a rst_core_n
+# assertion. The aimed run steps the select across u_a_sync1's setup window on the good netlist.
 	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
 	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse [0-3]\.[0-9]+ ns" $(SELFTEST_DIR)/rate_switch.log \
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR) \
@@ -203,6 +204,14 @@ check-selftest:
 	        $(SELFTEST_DIR)/rising_$$corner.log \
 	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/rising \
 	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/rising_switch.v || exit 1; \
+	done
+	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) reset $(SELFTEST_DIR)/reset_switch.v
+	@for corner in $(RATE_SWITCH_CORNERS); do \
+	    tests/common/expect_fail.sh \
+	        "FAIL rate_switch $$corner: shortest pulse [0-3]\.[0-9]+ ns at the switch output after a rst_core_n assertion" \
+	        $(SELFTEST_DIR)/reset_$$corner.log \
+	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/reset \
+	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/reset_switch.v || exit 1; \
 	done
 	@tests/common/expect_fail.sh "FAIL rate_switch slow: [0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
 	    $(SELFTEST_DIR)/rate_switch_aim.log \
