@@ -7,12 +7,12 @@ flamingo_dpd,bench_sample_cycles,2
 flamingo_dpd,cell_area_um2,629432
 flamingo_dpd,core_area_um2,1.99842e+06
 flamingo_dpd,die_area_um2,2.08618e+06
-flamingo_dpd,excepted_endpoints,866
+flamingo_dpd,excepted_endpoints,858
 flamingo_dpd,exceptions,32
 flamingo_dpd,hold_slack_ns,0.104883
 flamingo_dpd,max_delays_ns,92.828
 flamingo_dpd,period_ns,8.138
-flamingo_dpd,power_mw,57.9496
+flamingo_dpd,power_mw,59.8584
 flamingo_dpd,setup_slack_ns,0.626049
 flamingo_dpd,synth_cells,40972
 flamingo_dpd,timed_endpoints,27770
