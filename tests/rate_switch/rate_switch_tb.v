@@ -30,13 +30,17 @@ module rate_switch_tb;
     // phase and none can drift into a flop's setup and hold window. obs_clk
     // runs at 4 clk_a periods (30.72 MHz). cfg_clk stays high for 3 periods
     // and rises cfg_phase after a clk_a rising edge, which gives 7 periods
-    // (17.55 MHz, below the port's 20 MHz) while cfg_phase holds. On the
-    // routed netlist every cfg_phase used here lies at least 0.5 ns from the
-    // phases at which the first stage of the request, acknowledge or switch
-    // synchronizers fired a check at the slow or fast corner, and the resets
-    // are released more than 1.5 ns from any recovery or removal window.
-    // Other delays can move these windows, and the check then fails, naming
-    // the flop. Only the resets cross between obs_clk and the core here.
+    // (17.55 MHz, below the port's 20 MHz) while cfg_phase holds. The
+    // phases were chosen from a sweep of +cfg_phase in 10 ps steps on the
+    // final layout. The first stages of the request, acknowledge, status and
+    // switch synchronizers fired setup checks at cfg_phase 0.32 to 0.86,
+    // 1.06 to 1.20, 2.50 to 2.93 and 4.37 to 4.76 ns, slow and fast corners
+    // together, and every cfg_phase used here lies at least 0.65 ns from
+    // those windows. The resets are released 1.2 ns from the nearest
+    // recovery window, that of the clk_b switch synchronizer at 1.75 to
+    // 1.78 ns after a clk_a rising edge at the slow corner. Other delays can
+    // move these windows, and the check then fails, naming the flop. Only
+    // the resets cross between obs_clk and the core here.
     parameter  integer OBS_PHASE   = 0;
     parameter  integer RESET_PHASE = 3000;
 
@@ -100,13 +104,13 @@ module rate_switch_tb;
         input integer pair;
         begin
             case (pair)
-                0:       phase_to_b = 1500;
-                1:       phase_to_b = 2900;
-                2:       phase_to_b = 5200;
-                3:       phase_to_b = 6000;
-                4:       phase_to_b = 6800;
-                5:       phase_to_b = 7500;
-                default: phase_to_b = 3400;
+                0:       phase_to_b = 1850;
+                1:       phase_to_b = 3650;
+                2:       phase_to_b = 5450;
+                3:       phase_to_b = 6050;
+                4:       phase_to_b = 6600;
+                5:       phase_to_b = 7200;
+                default: phase_to_b = 7750;
             endcase
         end
     endfunction
