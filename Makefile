@@ -26,7 +26,7 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory drc-extra || { status=1; echo "signoff: drc-extra failed"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	    $(MAKE) --no-print-directory -k $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status
 
