@@ -14,10 +14,11 @@ interface. Behaviour at the ports and registers is given in the Flamingo-DPD
 Interface Specification, and the design in the Flamingo-DPD Specification.
 
 The block is signed off in ``mode_a``, ``mode_b`` and ``shift`` on one layout.
-Unless a figure names another run, it comes from run S4, a ``make signoff``
-from a clean checkout of commit b3ccca8, which gave SIGNOFF PASS and in which
-the project's own checks passed on the same layout. Runs S2, S3 and S4 built
-the same layout.
+Unless a figure names another run, it comes from run S5, a ``make signoff``
+from a clean checkout of commit @S5@, which ran the whole sign-off and the
+project's own checks on the same layout. The layout of run S5 has the clock
+switch and test muxes built from NAND2 stages and replaces the layout of
+runs S2 to S4.
 
 1.1 Views
 ---------
@@ -72,7 +73,7 @@ clock pin chosen at the mean clock arrival of its domain, measured on the
 extracted layout at the slow corner. Read into a fresh timing session with the
 final netlist and the slow parasitics, the three files gave the same worst
 setup and hold slack as the constraint sources in mode A and in shift, and
-16 ps more setup slack in mode B, where the pin chosen differs by that much
+17 ps more setup slack in mode B, where the pin chosen differs by that much
 from the mean. The timing models leave out the outside driver, because a model
 would otherwise count it into every arc and the chip counts it again.
 
@@ -96,31 +97,33 @@ while the standard cells of that corner are characterized at -40 C.
 
 The kit provides one set of extraction rules for OpenROAD that is consistent
 with the flow, a nominal set, which the OpenROAD flow's platform also ships.
-Every corner's SPEF is therefore extracted with those rules, and the three files
-hold the same parasitics apart from the last digit of a few values. The kit
-also carries minimum, nominal and maximum sets derived from Magic's
-extraction. On this layout they give 2.25, 2.55 and 2.84 times the total
-capacitance of the nominal set (810, 918 and 1,023 pF against 360 pF), mostly
-from coupling at minimum spacing about four times as large, so the views do not
-use them. Sign-off extracts its own parasitics and times the slow corner with
-the maximum RC and the fast corner with the minimum, about 11% above and below
-nominal. The models therefore see about 11% less wire capacitance at the slow
-corner and 11% more at the fast corner than sign-off did.
+Every corner's SPEF is therefore extracted with those rules, and the three
+files differ in fewer than a thousand of their 2.4 million lines. The kit also
+carries minimum, nominal and maximum sets derived from Magic's extraction. On
+this layout they give 2.24, 2.54 and 2.83 times the total capacitance of the
+nominal set (814, 924 and 1,030 pF against 364 pF), mostly from coupling at
+minimum spacing about four times as large, so the views do not use them.
+Sign-off extracts its own parasitics and times the slow corner with the maximum
+RC and the fast corner with the minimum, whose capacitance is 1.12 and 0.88
+times the nominal. The models therefore see about 11% less wire capacitance at
+the slow corner and 14% more at the fast corner than sign-off did.
 
 1.3 Rebuilding
 --------------
 
 The repository builds from a clean checkout with the installed tools, which
 are listed with their versions in Tools of flamingo_dpd, section 1. ``make
-final`` took about 3 minutes in run S3, and ``make signoff``, which adds the
-whole sign-off and the project's checks, about 35 minutes in run S4. ``make
-views`` alone takes about 40 seconds on three threads. ``make ci`` runs the
-checks of continuous integration, through placement only.
+final`` took about 5 minutes in run S5. Most of it is spent in the ECO stage,
+which balances the rise and fall delay of the clock switch by routing up to
+eight sizings of its gates, in about 4 minutes. ``make signoff`` adds the whole
+sign-off and the project's checks. ``make ci`` runs the checks of continuous
+integration, through placement only.
 
-The views are deterministic. Two builds from the same final layout, on one
-and on three threads, gave byte-equal files, SPEF and netlists included. After
-a new layout, ``make views`` and ``make views-commit`` renew the committed
-copies.
+The views are deterministic. Two builds from the same final layout, on one and
+on three threads, gave byte-equal files, SPEF and netlists included, and the
+clean rebuild of run S5 reproduced the GDS and every view of the previous build
+byte for byte. After a new layout, ``make views`` and ``make views-commit``
+renew the committed copies.
 
 2 Physical
 ==========
@@ -136,13 +139,16 @@ them. Signals route inside the block on Metal2 to Metal5, and Metal1 carries
 only cell pins and rails. The LEF obstructs Metal1 to TopMetal1 over the whole
 block, so chip routing can cross the block on TopMetal2 only.
 
-Each signal pin is one shape at the die edge, 0.20 um along the edge by
-0.72 um deep, and each port is buffered inside the block by an
-``sg13g2_buf_4``. The constraints assume an ``sg13g2_buf_4`` as the outside
-driver of each input and 20 fF on each output. Table 3 gives the 223 signal
-pins by edge, with the range of pin centres along the edge, as the LEF of the
-S4 layout places them. The table was derived from the LEF's pin shapes by a
-script.
+Each signal pin is one shape at the die edge, 0.20 um along the edge by 0.72 um
+deep. Each port is buffered inside the block. The floorplan inserts an
+``sg13g2_buf_4`` at every port and timing repair resizes them, so most port
+buffers of the final layout are ``sg13g2_buf_1``. The timing models give the
+pin capacitance of each port. The constraints assume an ``sg13g2_buf_4`` as the
+outside driver of each input and 20 fF on each output. Table 3 gives the 223
+signal pins by edge, with the range of pin centres along the edge, as the LEF
+of the S5 layout places them. The table was derived from the LEF's pin shapes
+by a script. The pin placer orders the north pins freely, so three scan outputs
+lie among the register-port pins.
 
 .. table:: Table 3. Pin edges
 
@@ -151,21 +157,23 @@ script.
    ===== ====== ================================================== ===== ==============================
    West  Metal3 ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,         34    y 988.26 to 1,234.38
                 ``s_axis_tready``
-   East  Metal3 ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,         34    y 947.10 to 1,126.86
+   East  Metal3 ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,         34    y 933.66 to 1,109.22
                 ``m_axis_tready``
-   South Metal2 ``obs_clk``, ``rst_obs_n``, ``obs_valid``,         51    x 498.24 to 701.76
+   South Metal2 ``obs_clk``, ``rst_obs_n``, ``obs_valid``,         51    x 452.16 to 544.32
                 ``obs_lane0[23:0]``, ``obs_lane1[23:0]``
    North Metal2 ``scan_in[7:0]``                                   8     x 30.72 to 37.44
-   North Metal2 ``clk_a``, ``clk_b``, ``cfg_clk``, ``scan_clk``,   86    x 428.16 to 754.56
+   North Metal2 ``clk_a``, ``clk_b``, ``cfg_clk``, ``scan_clk``,   90    x 193.92 to 689.28
                 ``rst_core_n``, ``rst_cfg_n``, ``test_mode``,
-                register port
-   North Metal2 ``scan_en``                                        1     x 835.20
-   North Metal2 ``scan_out[7:0]``                                  8     x 1,308.48 to 1,353.60
+                register port, ``scan_out[0]``, ``scan_out[4]``,
+                ``scan_out[6]``
+   North Metal2 ``scan_en``                                        1     x 809.28
+   North Metal2 ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]``, 5     x 1,378.56 to 1,384.32
+                ``scan_out[5]``, ``scan_out[7]``
    ===== ====== ================================================== ===== ==============================
 
-The clock pins lie together on the north edge, ``clk_a`` at x 520.32 um,
-``clk_b`` at x 521.28 um, ``scan_clk`` at x 533.76 um and ``cfg_clk`` at
-x 535.68 um, and ``obs_clk`` lies on the south edge at x 532.80 um. In the GDS
+The clock pins lie together on the north edge, ``scan_clk`` at x 550.08 um,
+``cfg_clk`` at x 559.68 um, ``clk_a`` at x 572.16 um and ``clk_b`` at
+x 575.04 um, and ``obs_clk`` lies on the south edge at x 544.32 um. In the GDS
 the pin shapes are on the pin datatype of their layer with a label on the text
 datatype.
 
@@ -199,19 +207,21 @@ The block contains filler cells but no decoupling capacitor cells.
 The static IR drop may be at most 3% of each rail from the chip supply to any
 cell. The drops of the chip grid and of the block add, so the limit is shared
 between them. The drop inside the block, from its TopMetal1 straps to the
-cells, was 0.10% (1.23 mV) in run S4, at the workload's power of 57.95 mW at
+cells, was 0.10% (1.23 mV) in run S5, at the workload's power of 59.86 mW at
 the typical corner. The chip grid from the supply to the block's TopMetal1
 straps may therefore take at most 2.89% of each rail, which is 34.7 mV at
 1.20 V. The block's share grows in proportion to its current, so a chip whose
-traffic draws more than the workload must rescale it.
+traffic draws more than the workload must rescale it. At the full load of
+section 6 (70.98 mW) the block's share scales to about 0.12% (1.46 mV).
 
 2.4 Metal density
 -----------------
 
-The GDS has no metal fill, and the kit's density rules were not run on the
-block. Chip fill must bring every layer over the block's area into the kit's
-density range, working on the merged GDS, because the LEF obstructs Metal1 to
-TopMetal1 over the whole block.
+The GDS has no metal fill. The kit's DRC deck, with its extra rules (``make
+drc-extra``), reported no marker on the final layout of run S5, but its density
+rules were not run on the block. Chip fill must bring every layer over the
+block's area into the kit's density range, working on the merged GDS, because
+the LEF obstructs Metal1 to TopMetal1 over the whole block.
 
 3 Clocks and timing
 ===================
@@ -263,39 +273,41 @@ times the final layout with the 5% on-chip variation of the constraints and an
    ====== ======= =============== ========== ======
    Mode   Corner  Insertion (ns)  Skew (ns)  Run
    ====== ======= =============== ========== ======
-   A      slow    2.219           0.345      S4
-   B      slow    2.139           0.345      S4
-   A      fast    0.946           0.155      S3
-   B      fast    0.912           0.155      S3
+   A      slow    2.680           0.361      S5
+   B      slow    2.664           0.361      S5
+   A      fast    1.163           0.177      S5
+   B      fast    1.155           0.177      S5
    ====== ======= =============== ========== ======
 
-The twelve SRAM clock pins are built to arrive 0.195 to 0.298 ns ahead of the
-registers that feed them at the slow corner, which gives the SRAM inputs their
-hold time. Most of the skew is this lead.
+The slow-corner insertion delay leaves 20 ps of the 2.7 ns cap in mode A. The
+twelve SRAM clock pins are built to arrive 0.156 to 0.285 ns ahead of the
+registers that feed them at the slow corner, and 0.098 to 0.120 ns ahead at the
+fast corner, which gives the SRAM inputs their hold time. Most of the skew is
+this lead.
 
 The timing models carry the latency of the block's clock paths as clock tree
 path arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) on each clock
 pin, so chip timing with the models includes it. Table 7 gives the rising-edge
-values read from the Liberty models of the S4 layout, at the input transition
+values read from the Liberty models of the S5 layout, at the input transition
 of 0.0966 ns, the table point nearest 0.1 ns. The models carry these delays
 without the on-chip variation derate, which chip timing applies itself, and
-their maximum at the slow corner is 0.13 ns below the check's figure for that
-reason and for the driver.
+their maximum at the slow corner is about 0.14 ns below the check's figure for
+that reason and for the driver.
 
 .. table:: Table 7. Clock tree path of the timing models, rising edge (ns)
 
    ============== ============ ============= ============= =============
    Mode           Clock        Slow          Typical       Fast
    ============== ============ ============= ============= =============
-   ``mode_a``     ``clk_a``    1.705 - 2.091 1.094 - 1.341 0.738 - 0.912
-   ``mode_b``     ``clk_b``    1.660 - 2.044 1.064 - 1.310 0.718 - 0.891
-   A and B        ``obs_clk``  1.409 - 1.461 0.911 - 0.951 0.618 - 0.643
-   A and B        ``cfg_clk``  0.721 - 0.740 0.470 - 0.483 0.325 - 0.335
-   ``shift``      ``scan_clk`` 1.530 - 1.907 0.982 - 1.223 0.667 - 0.837
+   ``mode_a``     ``clk_a``    2.133 - 2.540 1.362 - 1.628 0.920 - 1.123
+   ``mode_b``     ``clk_b``    2.112 - 2.518 1.350 - 1.615 0.913 - 1.115
+   A and B        ``obs_clk``  1.085 - 1.146 0.703 - 0.745 0.486 - 0.518
+   A and B        ``cfg_clk``  0.646 - 0.686 0.427 - 0.454 0.297 - 0.319
+   ``shift``      ``scan_clk`` 2.049 - 2.438 1.312 - 1.566 0.887 - 1.081
    ============== ============ ============= ============= =============
 
 Each range runs from the earliest to the latest sink. In every mode the models
-also carry inverted arcs of about 2.1 to 2.3 ns at the slow corner from
+also carry inverted arcs of about 2.5 to 3.0 ns at the slow corner from
 ``clk_a`` and ``clk_b`` to the switch flops, which run on the falling edge.
 
 3.3 Port budgets
@@ -495,7 +507,7 @@ pin. ``scan_en`` opens the four root clock gates. Each chain i runs from
 swapped to scan flops after the floorplan and stitched by location after
 global placement, so the order of each chain follows the layout and is listed
 in ``place/scan_chains.tsv``, position 0 next to ``scan_in[i]``. Table 11
-gives the chains as that file lists them for the S4 layout.
+gives the chains as that file lists them for the S5 layout.
 
 .. table:: Table 11. Scan chains
 
@@ -513,10 +525,14 @@ The 36 flops that stay out of the chains are the four clock switch flops, both
 stages of every reset synchronizer and the first stage of every other
 synchronizer. A shifted 0 in a reset synchronizer would clear its whole domain.
 The SRAMs are neither in the chains nor under BIST, since their BIST inputs are
-tied inactive. The record SRAMs can be written and read over the register
-port, and the bank SRAMs are written only by a reduction. The scan-shift
-simulation of run S4 passed all-zero, all-one and alternating patterns through
-every chain at the slow and fast corners.
+tied inactive. The record SRAMs can be written and read over the register port,
+and the bank SRAMs are written only by a reduction. Every SRAM enable is held
+inactive while ``scan_en`` is high, so the SRAMs neither read nor write during
+shift, as the Flamingo-DPD Specification states in section 7.1. The scan-shift
+simulation of run S5 passed all-zero, all-one and alternating patterns through
+every chain at the slow and fast corners with no timing-check violation. The
+SRAM setup and hold checks of that simulation take the Liberty values from the
+SDF in place of the fixed 1.0 ns limits of the kit's simulation models.
 
 6 Power
 =======
@@ -535,16 +551,18 @@ under a full-rate stream. The observation receiver keeps running in both.
    ================================================ ========== ========== ========== ===============
    Condition                                        Cells (mW) SRAMs (mW) Total (mW) Source
    ================================================ ========== ========== ========== ===============
-   Workload window, stream with capture and         34.89      23.06      57.95      sign-off, S4
+   Workload window, stream with capture and         36.78      23.08      59.86      sign-off, S5
    reduction
-   Full load, stream at full rate with capture and  44.83      25.46      70.29      power check, S4
-   reduction                                                                         (SRAMs: S3)
-   Idle, stream closed, no capture or reduction     3.27       0.00       3.27       power check, S4
+   Full load, stream at full rate with capture and  46.21      24.77      70.98      power check, S5
+   reduction
+   Idle, stream closed, no capture or reduction     3.18       0.00       3.18       power check, S5
    ================================================ ========== ========== ========== ===============
 
-Idle standard-cell power is 7.3% of full load (3.27 mW against 44.83 mW),
-against the specification's limit of 15%. Table 13 lists the gated clock
-branches that stop in idle.
+Sign-off takes its activity from a simulation without cell delays, which leaves
+out glitch power, and the power check from a netlist simulation with delays,
+which includes it. Idle standard-cell power is 6.9% of full load (3.18 mW of
+46.21 mW), within the specification's limit of 15%. Table 13 lists the gated
+clock branches that stop in idle.
 
 .. table:: Table 13. Gated branches
 
@@ -577,15 +595,19 @@ them:
   ``TERMS`` ranges from 1 to 4 and ``COEF_SHADOW`` has four entries. The
   specification's reduction target of 32,000 cycles is stated for six terms and
   was measured at four, with 23,310 cycles.
-- The shortest raw pulse at the switch output in the rate-switch netlist
-  simulation of run S4 is 4.056 ns at the slow corner and 4.064 ns at the fast
-  one, and 4.036 ns at the test-mux output, against half a ``clk_a`` period of
-  4.069 ns. The running ``clk_a`` is shortened by the same amount on those
-  nets by the rise and fall delays of the cells, and with that distortion
-  added back no pulse is shorter than the running clock's. Read literally, the
-  target is missed by 13 ps and 33 ps.
-- The SRAMs are black boxes in DRC and LVS, and in run S4 the kit's extra DRC
-  rules were not run. Metal density is left to chip fill (section 2.4).
+- The clock switch and the test muxes are built from NAND2 stages, as the
+  Flamingo-DPD Specification describes in section 5.2, and the ECO stage sizes
+  the switch gates and chooses their input pins for equal rise and fall delay
+  from the ``clk_a`` pin. In the rate-switch netlist simulation of run S5 the
+  shortest raw pulse at the switch output is 4.068 ns at both the slow and the
+  fast corner, after a switch and after a ``rst_core_n`` assertion, against
+  half a ``clk_a`` period of 4.069 ns. The target is missed by 1 ps and stays
+  open. The running ``clk_a`` measures the same 4.068 ns on that net before any
+  switch, so the 1 ps is the duty-cycle distortion of the static path and not a
+  short pulse made by the switch. The test-mux output, which is reported and
+  not judged, reads 4.058 ns at the slow corner and 4.069 ns at the fast one.
+- The SRAMs are black boxes in DRC and LVS. Metal density was not checked and
+  is left to chip fill (section 2.4).
 - The views' parasitics are nominal at every corner (section 1.2). The slow
   models are therefore slightly fast and the fast models slightly slow against
   sign-off's extraction.
@@ -600,8 +622,5 @@ them:
   ``CAP_ERROR``.
 - The capture cycle of a scan test (``test_mode`` high, ``scan_en`` low) is
   neither constrained nor simulated, and no test patterns are delivered.
-  Netlist simulation of shift with the kit's SRAM models reports hold
-  violations against the models' fixed 1.0 ns hold, which static timing with
-  the Liberty hold does not show.
 - Power was measured in mode A only, and the IR drop at the workload's power
   at the typical corner only.

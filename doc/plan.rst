@@ -763,8 +763,9 @@ the centroid of the sinks they drive rather than at the north pins.
 Table 17 fixes the pin edges by interface. The stream pins lie above their SRAM
 column on the west and east edges, and the observation pins lie between the
 two columns on the south edge. Pins are on Metal3 on the west and east edges
-and on Metal2 on the north and south edges. Every port is buffered by an
-``sg13g2_buf_4``.
+and on Metal2 on the north and south edges. Every port is buffered, by an
+``sg13g2_buf_8`` for ``clk_a`` and ``clk_b`` and by an ``sg13g2_buf_4`` for
+the others, which timing repair may resize.
 
 .. table:: Table 17. Pin edges
 

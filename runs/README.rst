@@ -20,11 +20,15 @@ its cause and fix, is in the file named in the last column.
    S2     39275d0    sign-off        +0.626    0.000     +0.105    0          0     629,432      ``s2_signoff_pass.rst``
    S3     285fe1e    make signoff    +0.626    0.000     +0.105    0          0     629,432      ``s3_make_signoff.rst``
    S4     b3ccca8    make signoff    +0.626    0.000     +0.105    0          0     629,432      ``s4_final_signoff.rst``
+   R5     df6e0d6    ECO, routed     +0.405    0.000     +0.084    0          0     634,104      ``r5_rate_switch.rst``
+   R6     eed708a    RTL simulation  n/a       n/a       n/a       n/a        n/a   n/a          ``r6_six_terms.rst``
+   S5     3b318fc    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s5_closure_signoff.rst``
+   R7     3b318fc    netlist checks  n/a       n/a       n/a       n/a        n/a   n/a          ``r7_release_power.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
 including macros; from R2 on: placed cells without macros). Slacks up to R4 are
-the layout tool's own; S1 and S2 are sign-off's, with extracted parasitics. Overflow at placement is the
+the layout tool's own, as is R5's; S1, S2 and S5 are sign-off's, with extracted parasitics. Overflow at placement is the
 placer's final density overflow; global-route overflow is given from the first
 routed run on. Hold before the clock tree is timed with ideal clocks and is
 repaired after it.
