@@ -15,7 +15,7 @@ Interface Specification, and the design in the Flamingo-DPD Specification.
 
 The block is signed off in ``mode_a``, ``mode_b`` and ``shift`` on one layout.
 Unless a figure names another run, it comes from run S5, a ``make signoff``
-from a clean checkout of commit @S5@, which ran the whole sign-off and the
+from a clean checkout of commit 3b318fc, which ran the whole sign-off and the
 project's own checks on the same layout. The layout of run S5 has the clock
 switch and test muxes built from NAND2 stages and replaces the layout of
 runs S2 to S4.
