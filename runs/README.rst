@@ -24,6 +24,7 @@ its cause and fix, is in the file named in the last column.
    R6     eed708a    RTL simulation  n/a       n/a       n/a       n/a        n/a   n/a          ``r6_six_terms.rst``
    S5     3b318fc    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s5_closure_signoff.rst``
    R7     3b318fc    netlist checks  n/a       n/a       n/a       n/a        n/a   n/a          ``r7_release_power.rst``
+   S6     111ea5a    release run     +0.612    0.000     +0.093    0          0     634,104      ``s6_release.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
