@@ -312,6 +312,11 @@ the others and released in any order. Each must be held low for at least
                   stream unaffected
    ============== ===================================================== ==========================================
 
+After ``rst_obs_n`` is released, a capture records no lane pair sampled before
+the seventh rising edge of ``obs_clk``. The observation reset synchronizer takes
+two of these edges, the core-reset clear that follows it two more, and arming
+three (Flamingo-DPD Specification, sections 2.2 and 6.1).
+
 An access that waits on ``rst_core_n`` is executed after the reset ends. A
 write then takes effect on the reset registers, and a read returns the value
 after the reset. An access in progress when ``rst_core_n`` is asserted ends in

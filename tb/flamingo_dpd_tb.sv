@@ -51,6 +51,7 @@ module flamingo_dpd_tb;
     localparam int  PA_DELAY        = 40;
     localparam int  ERROR_LIMIT     = 8;
     localparam int  REDUCE_OVERHEAD = 170;
+    localparam int  OBS_RELEASE_EDGES = 7;
 
     // ==================================================================
     // Ports
@@ -2118,6 +2119,69 @@ module flamingo_dpd_tb;
     // reset_obs: rst_obs_n mid-capture in several phases, then a clean capture
     // ------------------------------------------------------------------
 
+    // Marks fb0[0], since a recorded feedback word has bits 31:24 at zero
+    localparam logic [31:0] RECORD_MARK = 32'hFF00_0000;
+
+    int obs_release_recorded;
+    int obs_release_earliest;
+
+    // rst_obs_n released a given time after the CAPTURE request rises. A capture that
+    // meets the release ends with CAP_ERROR before recording, and one after it ends
+    // at an m_axis stall. The first recorded pair must not have been sampled before
+    // edge OBS_RELEASE_EDGES of obs_clk after the release.
+    task automatic capture_at_obs_release(input real delay);
+        logic [31:0] lane0_word;
+        logic [31:0] lane1_word;
+        real         release_time;
+        int          edge_count;
+        bit          found;
+
+        reg_write(ADDR_RECORDS, RECORD_MARK);
+        rst_obs_n = 1'b0;
+        #(RESET_MIN_NS);
+        release_time = 1.0e18;
+        fork
+            begin
+                @(posedge cfg_req);
+                #(delay);
+                rst_obs_n    = 1'b1;
+                release_time = $realtime;
+            end
+        join_none
+        start_capture();
+        wait_core_cycles(400);
+        stall_from_cycle = core_cycle + 2;
+        stall_length     = 4;
+        finish_capture(1'b1, $sformatf("capture with rst_obs_n released %0.1f ns into it", delay));
+        stall_length = 0;
+
+        reg_read(ADDR_RECORDS, lane0_word);
+        if (lane0_word === RECORD_MARK)
+            return;
+        reg_read(ADDR_RECORDS + 12'd512, lane1_word);
+        obs_release_recorded++;
+
+        found      = 1'b0;
+        edge_count = 0;
+        foreach (obs_log[index]) begin
+            if (obs_log[index].time_ns > release_time)
+                edge_count++;
+            if (obs_log[index].valid && obs_log[index].lane0 == lane0_word[23:0]
+                && obs_log[index].lane1 == lane1_word[23:0]) begin
+                found = 1'b1;
+                break;
+            end
+        end
+        if (!found)
+            fail($sformatf("first recorded pair %06h/%06h was never presented with obs_valid high",
+                           lane0_word[23:0], lane1_word[23:0]));
+        else if (edge_count < OBS_RELEASE_EDGES)
+            fail($sformatf("recorded a pair sampled on obs_clk edge %0d after the rst_obs_n release",
+                           edge_count));
+        if (found && (obs_release_earliest < 0 || edge_count < obs_release_earliest))
+            obs_release_earliest = edge_count;
+    endtask
+
     task automatic run_reset_obs();
         load_actuator_vectors();
         write_irq_en(IRQ_ALL);
@@ -2174,6 +2238,24 @@ module flamingo_dpd_tb;
         stop_stream();
         read_records(1'b0);
         check_records(1'b0);
+
+        // Captures issued around the release of rst_obs_n, with random lane words and
+        // obs_clk at an eighth of clk_a, so the release comes early in an obs_clk cycle
+        pa_enable       = 1'b0;
+        full_rate_check = 1'b0;
+        obs_period      = 8.0 * clk_period * (1.0 + obs_drift);
+        obs_release_recorded = 0;
+        obs_release_earliest = -1;
+        start_stream();
+        stream_samples(20);
+        for (int step = 0; step < 41; step++)
+            capture_at_obs_release(10.0 + 2.5 * real'(step));
+        stop_stream();
+        set_core_view(1'b0);
+        if (obs_release_recorded < 10)
+            fail($sformatf("only %0d of 41 captures around the rst_obs_n release recorded", obs_release_recorded));
+        $display("rst_obs_n release: %0d of 41 captures recorded, earliest pair on obs_clk edge %0d", obs_release_recorded,
+                 obs_release_earliest);
         check_registers("reset_obs end");
     endtask
 
