@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# prove.py    Proof that a mutant of the RTL changes no output
+# ------------------------------------------------------------------
+"""Proves a mutated copy of the RTL equal to the RTL at the ports of one module.
+
+Usage: prove.py CASE.toml --out DIR
+
+The case file names a patch of rtl/, the module whose ports are compared, and how the
+proof treats clocks, SRAMs and test inputs:
+
+    mutant     = "what the patch changes"
+    patch      = "name.patch"                 beside the case file, applied to a copy of rtl/
+    scope      = "dpd_accum"                  module whose outputs are compared
+    parameters = { NUM_TERMS = 4 }            parameters of the scope
+    clocks     = "one" | "many"               one: every register on one clock edge;
+                                              many: each clock and reset input toggles freely
+    models     = ["RM_..."]                   SRAMs simulated by the kit's model with its array
+                                              taken out (a word read may hold any value), and
+    words      = 512                          the array words left once the two designs share them;
+                                              every other SRAM instance is cut: its outputs are
+                                              shared by both designs and its inputs compared
+    functions  = ["dpd_mult12"]               modules taken out as functions: each instance's
+                                              output is any value in the original design, and the
+                                              same value in the mutated one while both see the
+                                              same inputs
+    cuts       = ["dpd_capture"]              modules taken out like the cut SRAMs
+    registers  = ["dpd_basis.v"]              files whose registers are cut: each register's
+                                              output is shared by both designs, its clock and
+                                              reset are compared, and its data input is compared
+                                              at each rising clock edge while reset is released
+    hold       = { test_mode = 0 }            inputs held constant in both designs
+    expect     = "equal" | "different"        the verdict that passes
+
+Both designs start with every register and memory word at zero and see the same inputs. The
+miter is written as an AIGER file and ABC's dprove (register correspondence, then interpolation
+and PDR) decides it. Exit 0 only when the verdict is the expected one; an undecided proof, a
+tool failure or a patch that does not apply fails.
+"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
+KIT_SRAM = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram',
+                        'verilog')
+SRAM_MODELS = {
+    'RM_IHPSG13_1P_512x32_c2_bm_bist': ['RM_IHPSG13_1P_512x32_c2_bm_bist.v',
+                                        'RM_IHPSG13_1P_core_behavioral_bm_bist.v'],
+    'RM_IHPSG13_2P_256x32_c2_bm_bist': ['RM_IHPSG13_2P_256x32_c2_bm_bist.v',
+                                        'RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v'],
+}
+TIME_LIMIT_S = 1500
+
+
+def fail(message):
+    print('FAIL prove: %s' % message)
+    sys.exit(1)
+
+
+def run(command, log, cwd=None, timeout=None):
+    with open(log, 'w') as handle:
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def rtl_files(rtl_dir):
+    names = sorted(name for name in os.listdir(rtl_dir) if name.endswith('.v'))
+    return [os.path.join(rtl_dir, name) for name in names]
+
+
+def design_script(name, rtl_dir, case, out):
+    """Yosys commands that read one design, flatten it under the scope, take out the cuts and
+    write it as NAME.il and its ports as NAME.json."""
+    cells = sorted(os.path.join(ROOT, 'tb', 'cells', f) for f in os.listdir(os.path.join(ROOT, 'tb', 'cells')))
+    lines = []
+    modelled = case.get('models', [])
+    cut = [macro for macro in SRAM_MODELS if macro not in modelled]
+    for macro in modelled:
+        lines.append('read_verilog -DFUNCTIONAL %s' % ' '.join(os.path.join(KIT_SRAM, f)
+                                                              for f in SRAM_MODELS[macro]))
+    if cut:
+        # Port lists only: each instance becomes a cut whose pins the miter takes over
+        lines.append('read_verilog -DFUNCTIONAL -lib %s' % ' '.join(
+            os.path.join(KIT_SRAM, SRAM_MODELS[macro][0]) for macro in cut))
+    lines.append('read_verilog -sv %s' % ' '.join(cells))
+    lines.append('read_verilog -sv %s' % ' '.join(rtl_files(rtl_dir)))
+    top = 'hierarchy -check -top %s' % case['scope']
+    for key, value in sorted(case.get('parameters', {}).items()):
+        top += ' -chparam %s %s' % (key, value)
+    lines.append(top)
+    modules = case.get('cuts', []) + case.get('functions', [])
+    for module in modules:
+        lines.append('blackbox %s $paramod\\%s\\*' % (module, module))
+    lines += ['proc', 'flatten', 'opt_clean']
+    if case.get('registers'):
+        scope = case['scope']
+        flops = ' '.join('%s/a:src=*/%s:* %s/t:$*dff* %%i' % (scope, f, scope) for f in case['registers'])
+        flops += ' %u' * (len(case['registers']) - 1)
+        lines += ['dffunmap',
+                  'select -assert-none %s %s/t:$adff %s/t:$dff %%u %%d' % (flops, scope, scope),
+                  # Rising edges, and resets active low
+                  "select -assert-none %s %s/r:CLK_POLARITY=0 %s/r:CLK_POLARITY=1'0 %%u %%i" % (flops, scope, scope),
+                  "select -assert-none %s %s/r:ARST_POLARITY=1 %s/r:ARST_POLARITY=1'1 %%u %%i" % (flops, scope, scope),
+                  'tee -o %s/%s_registers.txt select -count %s' % (out, name, flops),
+                  'expose -evert-dff %s' % flops]
+    cuts = [cell for macro in cut for cell in [macro]] \
+        + [cell for module in modules for cell in [module, '$paramod\\%s\\*' % module]]
+    if cuts:
+        lines.append('expose -evert %s' % ' '.join('%s/t:%s' % (case['scope'], cell) for cell in cuts))
+    lines += [
+        'rename %s %s' % (case['scope'], name),
+        'write_rtlil %s/%s.il' % (out, name),
+        'write_json %s/%s.json' % (out, name),
+    ]
+    return lines
+
+
+def escape(name):
+    return '\\' + name + ' '
+
+
+def miter_verilog(case, gold, gate):
+    """A miter of the two designs: shared inputs, and one output that rises when any compared
+    output differs."""
+    ports = gold['ports']
+    if set(ports) != set(gate['ports']):
+        fail('the two designs have different ports: %s' % sorted(set(ports) ^ set(gate['ports'])))
+    functions = {}
+    for port in ports:
+        if '.' in port:
+            instance, pin = port.rsplit('.', 1)
+            functions.setdefault(instance, set()).add(pin)
+    # A function instance is one whose cut pins are exactly a, b and p
+    functions = {instance for instance, pins in functions.items() if pins == {'a', 'b', 'p'}} \
+        if case.get('functions') else set()
+    registers = {port[:-2] for port in ports if port.endswith('.d') and port[:-2] + '.q' in ports
+                 and port[:-2] + '.c' in ports} if case.get('registers') else set()
+    hold = case.get('hold', {})
+    for port in hold:
+        if port not in ports or ports[port]['direction'] != 'input':
+            fail('held input %s is no input of %s' % (port, case['scope']))
+
+    header, body, compare, edges = [], [], [], []
+    macros = {port.rsplit('.', 1)[0] for port in ports if port.endswith('.A_CLK')}
+
+    def edge_compare(port, clock, reset):
+        # A register or SRAM takes the value of the step before its rising edge, unless its reset
+        # holds it at that edge
+        tag = 'edge%d' % len(edges)
+        edges.append(tag)
+        body.extend(["    reg %s_clock = 1'b0, %s_differs = 1'b0;" % (tag, tag),
+                     '    always @($global_clock) begin',
+                     '        %s_clock <= %s;' % (tag, escape('gold_' + clock)),
+                     '        %s_differs <= (%s != %s);' % (tag, escape('gold_' + port), escape('gate_' + port)),
+                     '    end'])
+        compare.append('(%s & ~%s_clock & ~%s & %s_differs)' % (escape('gold_' + clock), tag, reset, tag))
+
+    for port in sorted(ports):
+        width = len(ports[port]['bits'])
+        vector = '[%d:0] ' % (width - 1) if width > 1 else ''
+        instance = port.rsplit('.', 1)[0] if '.' in port else None
+        body.append('    wire %s%s, %s;' % (vector, escape('gold_' + port), escape('gate_' + port)))
+        if ports[port]['direction'] == 'input':
+            if port in hold:
+                body.append("    assign %s = %d;" % (escape('gold_' + port), hold[port]))
+                body.append("    assign %s = %d;" % (escape('gate_' + port), hold[port]))
+            elif instance in functions:
+                # Same inputs, same output; else any output
+                header += ['    input %s%s;' % (vector, escape('any_' + port)),
+                           '    input %s%s;' % (vector, escape('other_' + port))]
+                same = ' && '.join('(%s == %s)' % (escape('gold_%s.%s' % (instance, pin)),
+                                                   escape('gate_%s.%s' % (instance, pin))) for pin in ('a', 'b'))
+                body.append('    assign %s = %s;' % (escape('gold_' + port), escape('any_' + port)))
+                body.append('    assign %s = (%s) ? %s : %s;' % (escape('gate_' + port), same, escape('any_' + port),
+                                                                escape('other_' + port)))
+            else:
+                header.append('    input %s%s;' % (vector, escape('in_' + port)))
+                body.append('    assign %s = %s;' % (escape('gold_' + port), escape('in_' + port)))
+                body.append('    assign %s = %s;' % (escape('gate_' + port), escape('in_' + port)))
+        elif instance in registers and port.endswith('.d'):
+            reset = ("(~%s | ~%s)" % (escape('gold_%s.r' % instance), escape('gate_%s.r' % instance))
+                     if instance + '.r' in ports else "1'b0")
+            edge_compare(port, instance + '.c', reset)
+        elif instance in macros and re.match(r'[AB]_', port.rsplit('.', 1)[1]) \
+                and not port.endswith('_CLK'):
+            # An SRAM takes its pins at the rising edge of its port's clock and ignores them between
+            edge_compare(port, '%s.%s_CLK' % (instance, port.rsplit('.', 1)[1][0]), "1'b0")
+        elif instance not in functions:
+            compare.append('(%s != %s)' % (escape('gold_' + port), escape('gate_' + port)))
+    if not compare:
+        fail('no output of %s to compare' % case['scope'])
+    names = [line.rstrip(';').split()[-1] + ' ' for line in header]
+    lines = ['module miter (%s);' % ', '.join(names + ['trigger'])]
+    lines += header + ['    output trigger;'] + body
+    for name in ('gold', 'gate'):
+        connections = ',\n'.join('        .%s(%s)' % (escape(port), escape(name + '_' + port))
+                                  for port in sorted(ports))
+        lines.append('    %s u_%s (\n%s\n    );' % (name, name, connections))
+    lines.append('    assign trigger = %s;' % ' || '.join(compare))
+    lines.append('endmodule')
+    return '\n'.join(lines) + '\n'
+
+
+def miter_script(case, out):
+    lines = [
+        'read_rtlil %s/gold.il' % out,
+        'read_rtlil %s/gate.il' % out,
+        'read_verilog -formal %s/miter.v' % out,
+        'hierarchy -top miter',
+        'proc',
+        'flatten',
+        'opt -full',
+        'memory_map',
+        'opt -full',
+        'setundef -zero -init',
+        'opt -full',
+    ]
+    if case.get('models'):
+        # Equal inputs merge the two copies of each array into one, whose words are then cut
+        lines += ['tee -o %s/words_before.txt select -count w:*memory* %%ci1:+[Q] t:$dff* %%i' % out]
+        lines += ['cutpoint w:*memory* %ci1:+[Q] t:$dff* %i', 'opt -full']
+    lines += ['select -assert-none w:*memory* %ci1:+[Q] t:$dff* %i']
+    if case['clocks'] == 'many':
+        lines += ['clk2fflogic', 'opt -full']
+    else:
+        lines += ['async2sync', 'opt -full']
+    lines += [
+        'setundef -undriven -anyseq',
+        'opt -full',
+        'techmap',
+        'opt -fast',
+        'dffunmap',
+        'abc -g AND',
+        'opt_clean',
+        'setundef -zero -init',
+        'write_aiger -zinit -map %s/miter.map %s/miter.aig' % (out, out),
+    ]
+    return lines
+
+
+def yosys(lines, out, name):
+    script = os.path.join(out, name + '.ys')
+    with open(script, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    env = dict(os.environ, TMPDIR='/tmp', TERM=os.environ.get('TERM') or 'xterm')
+    if subprocess.run(['yosys', '-q', '-l', os.path.join(out, name + '.log'), script], stdout=subprocess.DEVNULL,
+                      stderr=subprocess.STDOUT, env=env).returncode != 0:
+        fail('yosys stopped in %s (%s/%s.log)' % (name, out, name))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser.add_argument('case')
+    parser.add_argument('--out', required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.case, 'rb') as handle:
+        case = tomllib.load(handle)
+    for key in ('mutant', 'patch', 'scope', 'clocks', 'expect'):
+        if key not in case:
+            fail('%s has no key %s' % (arguments.case, key))
+    if case['clocks'] not in ('one', 'many') or case['expect'] not in ('equal', 'different') \
+            or any(macro not in SRAM_MODELS for macro in case.get('models', [])):
+        fail('%s: clocks, expect or models has an unknown value' % arguments.case)
+    name = os.path.splitext(os.path.basename(arguments.case))[0]
+    print('case %s: %s' % (name, case['mutant']))
+
+    out = os.path.abspath(arguments.out)
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+
+    # Mutated copy of the RTL
+    gate_dir = os.path.join(out, 'mutated')
+    shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(gate_dir, 'rtl'))
+    patch = os.path.join(os.path.dirname(os.path.abspath(arguments.case)), case['patch'])
+    if run(['patch', '--forward', '--no-backup-if-mismatch', '-p1', '-d', gate_dir, '-i', patch],
+           os.path.join(out, 'patch.log')) != 0:
+        fail('%s does not apply (%s/patch.log)' % (case['patch'], out))
+    changed = subprocess.run(['diff', '-r', os.path.join(ROOT, 'rtl'), os.path.join(gate_dir, 'rtl')],
+                             capture_output=True, text=True).stdout
+    if not changed:
+        fail('%s changes nothing' % case['patch'])
+
+    yosys(design_script('gold', os.path.join(ROOT, 'rtl'), case, out), out, 'gold')
+    yosys(design_script('gate', os.path.join(gate_dir, 'rtl'), case, out), out, 'gate')
+    with open(os.path.join(out, 'miter.v'), 'w') as handle:
+        handle.write(miter_verilog(case, json.load(open(os.path.join(out, 'gold.json')))['modules']['gold'],
+                                   json.load(open(os.path.join(out, 'gate.json')))['modules']['gate']))
+    yosys(miter_script(case, out), out, 'miter')
+    if case.get('models'):
+        words = open(os.path.join(out, 'words_before.txt')).read()
+        count = re.search(r'(\d+) objects', words)
+        expected = int(case.get('words', 0))
+        if not count or int(count.group(1)) != expected:
+            fail('%s memory words after merging, expected %d, one copy of each array (%s)'
+                 % (count.group(1) if count else 'no count of', expected, out))
+
+    log = os.path.join(out, 'dprove.log')
+    code = run(['yosys-abc', '-c', 'read_aiger miter.aig; print_stats; dprove -v -T %d' % TIME_LIMIT_S], log,
+               cwd=out, timeout=TIME_LIMIT_S + 120)
+    text = open(log).read()
+    if code is None:
+        verdict = 'undecided'
+    elif re.search(r'Networks are equivalent', text):
+        verdict = 'equal'
+    elif re.search(r'Networks are not equivalent', text, re.I):
+        verdict = 'different'
+    else:
+        verdict = 'undecided'
+    seconds = re.findall(r'Time =\s+([0-9.]+) sec', text)
+    size = re.search(r'i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)', text)
+    if not size:
+        fail('no size of the miter in %s' % log)
+    print('miter: %s inputs, %s registers, %s AND nodes; dprove: %s in %s s' % (
+        size.group(1), size.group(3), size.group(4), verdict, seconds[-1] if seconds else '?'))
+    if verdict == case['expect']:
+        print('PASS prove %s: %s' % (name, 'the mutant changes no output of %s' % case['scope']
+                                     if verdict == 'equal' else 'the change is seen at an output, as it must be'))
+        return
+    fail('%s: %s, expected %s (%s)' % (name, verdict, case['expect'], log))
+
+
+if __name__ == '__main__':
+    main()
