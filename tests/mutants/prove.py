@@ -11,6 +11,9 @@ proof treats clocks, SRAMs and test inputs:
 
     mutant     = "what the patch changes"
     patch      = "name.patch"                 beside the case file, applied to a copy of rtl/
+    reference  = "other.patch"                optional: the copy of rtl/ that the mutated one is
+                                              compared with carries this patch, for a proof in
+                                              steps through an intermediate design
     scope      = "dpd_accum"                  module whose outputs are compared
     parameters = { NUM_TERMS = 4 }            parameters of the scope
     clocks     = "one" | "many"               one: every register on one clock edge;
@@ -30,6 +33,11 @@ proof treats clocks, SRAMs and test inputs:
                                               reset are compared, and its data input is compared
                                               at each rising clock edge while reset is released
     hold       = { test_mode = 0 }            inputs held constant in both designs
+    observe    = ["step"]                     internal signals of the scope made visible, and not
+                                              compared, for
+    lemmas     = ["gold.step == gate.step"]   Verilog expressions over them (gold. the reference,
+                                              gate. the mutated design) that must hold at every
+                                              step; each is proved with the outputs, never assumed
     expect     = "equal" | "different"        the verdict that passes
 
 Both designs start with every register and memory word at zero and see the same inputs. The
@@ -56,7 +64,8 @@ SRAM_MODELS = {
     'RM_IHPSG13_2P_256x32_c2_bm_bist': ['RM_IHPSG13_2P_256x32_c2_bm_bist.v',
                                         'RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v'],
 }
-TIME_LIMIT_S = 1500
+# ABC's time limit for one proof, in seconds; PROVE_SECONDS overrides it
+TIME_LIMIT_S = int(os.environ.get('PROVE_SECONDS', '1500'))
 
 
 def fail(message):
@@ -113,6 +122,10 @@ def design_script(name, rtl_dir, case, out):
                   "select -assert-none %s %s/r:ARST_POLARITY=1 %s/r:ARST_POLARITY=1'1 %%u %%i" % (flops, scope, scope),
                   'tee -o %s/%s_registers.txt select -count %s' % (out, name, flops),
                   'expose -evert-dff %s' % flops]
+    if case.get('observe'):
+        # Brackets of generate blocks are any character in a selection pattern
+        lines.append('expose %s' % ' '.join('%s/w:%s' % (case['scope'], re.sub(r'[][]', '?', wire))
+                                            for wire in case['observe']))
     cuts = [cell for macro in cut for cell in [macro]] \
         + [cell for module in modules for cell in [module, '$paramod\\%s\\*' % module]]
     if cuts:
@@ -195,8 +208,20 @@ def miter_verilog(case, gold, gate):
                 and not port.endswith('_CLK'):
             # An SRAM takes its pins at the rising edge of its port's clock and ignores them between
             edge_compare(port, '%s.%s_CLK' % (instance, port.rsplit('.', 1)[1][0]), "1'b0")
+        elif port in case.get('observe', []):
+            continue
         elif instance not in functions:
             compare.append('(%s != %s)' % (escape('gold_' + port), escape('gate_' + port)))
+    # In a lemma, gold.NAME and gate.NAME (or gold.{NAME} for a name with brackets) are an observed
+    # signal of the reference and the mutated design
+    reference = re.compile(r'\b(gold|gate)\.(?:\{([^}]*)\}|([A-Za-z_][\w.]*))')
+    for lemma in case.get('lemmas', []):
+        for side, braced, plain in reference.findall(lemma):
+            wire = braced or plain
+            if wire not in case.get('observe', []) or wire not in ports:
+                fail('lemma "%s" names %s, which is no observed signal' % (lemma, wire))
+        compare.append('!(%s)' % reference.sub(
+            lambda match: escape(match.group(1) + '_' + (match.group(2) or match.group(3))), lemma))
     if not compare:
         fail('no output of %s to compare' % case['scope'])
     names = [line.rstrip(';').split()[-1] + ' ' for line in header]
@@ -279,20 +304,26 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
 
-    # Mutated copy of the RTL
-    gate_dir = os.path.join(out, 'mutated')
-    shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(gate_dir, 'rtl'))
-    patch = os.path.join(os.path.dirname(os.path.abspath(arguments.case)), case['patch'])
-    if run(['patch', '--forward', '--no-backup-if-mismatch', '-p1', '-d', gate_dir, '-i', patch],
-           os.path.join(out, 'patch.log')) != 0:
-        fail('%s does not apply (%s/patch.log)' % (case['patch'], out))
-    changed = subprocess.run(['diff', '-r', os.path.join(ROOT, 'rtl'), os.path.join(gate_dir, 'rtl')],
-                             capture_output=True, text=True).stdout
+    # Reference and mutated copies of the RTL
+    here = os.path.dirname(os.path.abspath(arguments.case))
+    copies = {}
+    for side, key in (('reference', 'reference'), ('mutated', 'patch')):
+        if key not in case:
+            copies[side] = os.path.join(ROOT, 'rtl')
+            continue
+        copy = os.path.join(out, side)
+        shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(copy, 'rtl'))
+        if run(['patch', '--forward', '--no-backup-if-mismatch', '-p1', '-d', copy, '-i', os.path.join(here, case[key])],
+               os.path.join(out, side + '_patch.log')) != 0:
+            fail('%s does not apply (%s/%s_patch.log)' % (case[key], out, side))
+        copies[side] = os.path.join(copy, 'rtl')
+    changed = subprocess.run(['diff', '-r', copies['reference'], copies['mutated']], capture_output=True,
+                             text=True).stdout
     if not changed:
-        fail('%s changes nothing' % case['patch'])
+        fail('the two designs have the same RTL')
 
-    yosys(design_script('gold', os.path.join(ROOT, 'rtl'), case, out), out, 'gold')
-    yosys(design_script('gate', os.path.join(gate_dir, 'rtl'), case, out), out, 'gate')
+    yosys(design_script('gold', copies['reference'], case, out), out, 'gold')
+    yosys(design_script('gate', copies['mutated'], case, out), out, 'gate')
     with open(os.path.join(out, 'miter.v'), 'w') as handle:
         handle.write(miter_verilog(case, json.load(open(os.path.join(out, 'gold.json')))['modules']['gold'],
                                    json.load(open(os.path.join(out, 'gate.json')))['modules']['gate']))
