@@ -19,7 +19,8 @@ include $(sort $(wildcard tools/*.mk))
 # checks. All of them run, and any failure fails the target.
 SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/checks.mk),check-rate-switch check-scan-shift check-power) \
-                 $(if $(wildcard tools/sim.mk),sim-x)
+                 $(if $(wildcard tools/sim.mk),sim-x) \
+                 $(if $(wildcard tools/mutants.mk),check-mutants)
 
 signoff: final
 	@status=0; \
@@ -69,7 +70,8 @@ ci:
 	    "four-state=$(MAKE) --no-print-directory sim-x" \
 	    "flow=$(MAKE) --no-print-directory ci-flow" \
 	    "equiv=$(MAKE) --no-print-directory ci-equiv" \
-	    "early=$(MAKE) --no-print-directory early"
+	    "early=$(MAKE) --no-print-directory early" \
+	    "mutant-proofs=PROVE_SECONDS=600 $(MAKE) --no-print-directory check-mutants"
 
 clean:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +

@@ -25,6 +25,8 @@ its cause and fix, is in the file named in the last column.
    S5     3b318fc    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s5_closure_signoff.rst``
    R7     3b318fc    netlist checks  n/a       n/a       n/a       n/a        n/a   n/a          ``r7_release_power.rst``
    S6     111ea5a    release run     +0.612    0.000     +0.093    0          0     634,104      ``s6_release.rst``
+   S7     9753300    sign-off        +0.612    0.000     +0.093    0          0     634,104      ``s7_mutant_bench.rst``
+   R8     40fd3ba    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r8_mutant_proofs.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
