@@ -46,6 +46,12 @@ side by side on this machine.
 Registers are those of the miter (both designs and the comparison) before
 ABC's reductions.
 
+``make check-mutants`` with ``PROVE_SECONDS=600`` on commit 88cb6a5 gave
+``7 passed, 1 failed``, the failure being ``seq_prime_extra_produce``
+(undecided). ``.ci/run`` from a fresh clone with an empty HOME on the same
+commit gave ``6 passed, 1 failed`` in about 24 minutes, the failed step being
+these proofs; the five other steps passed.
+
 Record wrapper
 --------------
 
