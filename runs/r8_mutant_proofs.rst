@@ -50,7 +50,7 @@ ABC's reductions.
 ``7 passed, 1 failed``, the failure being ``seq_prime_extra_produce``
 (undecided). ``.ci/run`` from a fresh clone with an empty HOME on the same
 commit gave ``6 passed, 1 failed`` in about 24 minutes, the failed step being
-these proofs; the five other steps passed.
+these proofs; the six other steps passed.
 
 Record wrapper
 --------------
