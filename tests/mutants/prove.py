@@ -16,7 +16,9 @@ proof treats clocks, SRAMs and test inputs:
                                               steps through an intermediate design
     scope      = "dpd_accum"                  module whose outputs are compared
     parameters = { NUM_TERMS = 4 }            parameters of the scope
-    clocks     = "one" | "many"               one: every register on one clock edge;
+    clocks     = "one" | "many"               one: each step is one rising edge of the one clock
+                                              that every register left in the scope takes (the
+                                              proof stops if two clocks or edges are found);
                                               many: each clock and reset input toggles freely
     models     = ["RM_..."]                   SRAMs simulated by the kit's model with its array
                                               taken out (a word read may hold any value), and
@@ -38,11 +40,19 @@ proof treats clocks, SRAMs and test inputs:
     lemmas     = ["gold.step == gate.step"]   Verilog expressions over them (gold. the reference,
                                               gate. the mutated design) that must hold at every
                                               step; each is proved with the outputs, never assumed
+    equal      = ["u_seq.state"]              internal signals made visible that are the same in
+                                              both designs: each is one more lemma
+    conditions = { prime2 = "..." }           named expressions, written @prime2 in a lemma
+    engine     = "dprove" | "induction"       dprove (the default), or induction: no output rises
+    depth      = 1                            and every lemma holds in the first 'base' steps from
+    base       = 12                           zero (ABC's bmc3), and after any 'depth' steps in
+                                              which they hold, in the next one too (ABC's ind)
     expect     = "equal" | "different"        the verdict that passes
 
 Both designs start with every register and memory word at zero and see the same inputs. The
 miter is written as an AIGER file and ABC's dprove (register correspondence, then interpolation
-and PDR) decides it. Exit 0 only when the verdict is the expected one; an undecided proof, a
+and PDR) decides it, or with engine = "induction" a bounded check of the first steps and an
+induction step whose lemmas make the outputs inductive. Exit 0 only when the verdict is the expected one; an undecided proof, a
 tool failure or a patch that does not apply fails.
 """
 
@@ -122,10 +132,10 @@ def design_script(name, rtl_dir, case, out):
                   "select -assert-none %s %s/r:ARST_POLARITY=1 %s/r:ARST_POLARITY=1'1 %%u %%i" % (flops, scope, scope),
                   'tee -o %s/%s_registers.txt select -count %s' % (out, name, flops),
                   'expose -evert-dff %s' % flops]
-    if case.get('observe'):
+    if observed(case):
         # Brackets of generate blocks are any character in a selection pattern
         lines.append('expose %s' % ' '.join('%s/w:%s' % (case['scope'], re.sub(r'[][]', '?', wire))
-                                            for wire in case['observe']))
+                                            for wire in observed(case)))
     cuts = [cell for macro in cut for cell in [macro]] \
         + [cell for module in modules for cell in [module, '$paramod\\%s\\*' % module]]
     if cuts:
@@ -135,7 +145,72 @@ def design_script(name, rtl_dir, case, out):
         'write_rtlil %s/%s.il' % (out, name),
         'write_json %s/%s.json' % (out, name),
     ]
+    if case['clocks'] == 'one':
+        # The clock check reads the design with constants propagated, as the miter takes it, so
+        # that a clock mux with a tied select is the clock it passes
+        lines += ['opt -full', 'write_json %s/%s_clocks.json' % (out, name)]
     return lines
+
+
+def observed(case):
+    return case.get('observe', []) + [wire for wire in case.get('equal', []) if wire not in case.get('observe', [])]
+
+
+def lemmas(case):
+    """The lemmas of a case, with its equal signals and its named conditions written out."""
+    conditions = case.get('conditions', {})
+    named = re.compile(r'@(\w+)')
+    result = []
+    for lemma in case.get('lemmas', []):
+        for condition in named.findall(lemma):
+            if condition not in conditions:
+                fail('lemma "%s" names @%s, which is no condition of the case' % (lemma, condition))
+        result.append(named.sub(lambda match: '(%s)' % conditions[match.group(1)], lemma))
+    for wire in case.get('equal', []):
+        side = '{%s}' % wire if '[' in wire else wire
+        result.append('gold.%s == gate.%s' % (side, side))
+    return result
+
+
+def one_clock(design, name):
+    """In a one-clock proof, each step is an edge of the clock of every register that is left:
+    stop when the registers read by the design take two clocks or two edges."""
+    readers = set()
+    for cell in design['cells'].values():
+        for pin, bits in cell['connections'].items():
+            if cell.get('port_directions', {}).get(pin) == 'input':
+                readers.update(bit for bit in bits if isinstance(bit, int))
+    for port in design['ports'].values():
+        if port['direction'] == 'output':
+            readers.update(bit for bit in port['bits'] if isinstance(bit, int))
+    names = {}
+    for wire, net in sorted(design['netnames'].items()):
+        for bit in net['bits']:
+            names.setdefault(bit, wire)
+    clocks = {}
+    for cell_name, cell in design['cells'].items():
+        kind = cell['type']
+        if 'CLK' not in cell['connections']:
+            continue
+        if kind in ('$memrd', '$memwr', '$memrd_v2', '$memwr_v2'):
+            if int(str(cell['parameters']['CLK_ENABLE']), 2) == 0:
+                continue  # an asynchronous read port
+        elif kind not in ('$dff', '$dffe', '$adff', '$adffe', '$sdff', '$sdffe', '$sdffce', '$dffsr', '$dffsre',
+                          '$aldff', '$aldffe'):
+            fail('%s: one clock, but %s is a %s' % (name, cell_name, kind))
+        elif not any(bit in readers for bit in cell['connections']['Q']):
+            continue  # a register that the cuts replaced
+        clock = cell['connections']['CLK'][0]
+        clocks.setdefault((names.get(clock, str(clock)), int(str(cell['parameters']['CLK_POLARITY']), 2)),
+                          []).append(cell_name)
+    if len(clocks) != 1:
+        fail('%s: one clock, but its registers take %s' % (
+            name, ', '.join('%s %s (%d)' % (clock, 'rising' if edge else 'falling', len(cells))
+                            for (clock, edge), cells in sorted(clocks.items()))))
+    (clock, edge), cells = next(iter(clocks.items()))
+    if not edge:
+        fail('%s: one clock, but its %d registers take the falling edge of %s' % (name, len(cells), clock))
+    return '%d registers and memory ports on the rising edge of %s' % (len(cells), clock)
 
 
 def escape(name):
@@ -208,17 +283,17 @@ def miter_verilog(case, gold, gate):
                 and not port.endswith('_CLK'):
             # An SRAM takes its pins at the rising edge of its port's clock and ignores them between
             edge_compare(port, '%s.%s_CLK' % (instance, port.rsplit('.', 1)[1][0]), "1'b0")
-        elif port in case.get('observe', []):
+        elif port in observed(case):
             continue
         elif instance not in functions:
             compare.append('(%s != %s)' % (escape('gold_' + port), escape('gate_' + port)))
     # In a lemma, gold.NAME and gate.NAME (or gold.{NAME} for a name with brackets) are an observed
     # signal of the reference and the mutated design
     reference = re.compile(r'\b(gold|gate)\.(?:\{([^}]*)\}|([A-Za-z_][\w.]*))')
-    for lemma in case.get('lemmas', []):
+    for lemma in lemmas(case):
         for side, braced, plain in reference.findall(lemma):
             wire = braced or plain
-            if wire not in case.get('observe', []) or wire not in ports:
+            if wire not in observed(case) or wire not in ports:
                 fail('lemma "%s" names %s, which is no observed signal' % (lemma, wire))
         compare.append('!(%s)' % reference.sub(
             lambda match: escape(match.group(1) + '_' + (match.group(2) or match.group(3))), lemma))
@@ -283,6 +358,52 @@ def yosys(lines, out, name):
         fail('yosys stopped in %s (%s/%s.log)' % (name, out, name))
 
 
+def abc(out, name, commands):
+    log = os.path.join(out, name + '.log')
+    code = run(['yosys-abc', '-c', 'read_aiger miter.aig; print_stats; ' + commands], log, cwd=out,
+               timeout=TIME_LIMIT_S + 120)
+    text = open(log).read()
+    size = re.search(r'i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)', text)
+    if not size:
+        fail('no size of the miter in %s' % log)
+    seconds = re.findall(r'Time =\s+([0-9.]+) sec', text)
+    return code, text, size, seconds[-1] if seconds else '?'
+
+
+def dprove(out):
+    code, text, size, seconds = abc(out, 'dprove', 'dprove -v -T %d' % TIME_LIMIT_S)
+    if code is None:
+        verdict = 'undecided'
+    elif re.search(r'Networks are equivalent', text):
+        verdict = 'equal'
+    elif re.search(r'Networks are not equivalent', text, re.I):
+        verdict = 'different'
+    else:
+        verdict = 'undecided'
+    return verdict, size, seconds
+
+
+def induction(case, out):
+    """Base: no output rises in the first steps from zero. Step: after any 'depth' steps in which
+    no output rises, none rises in the next one. Both together: none rises in any step."""
+    if case['engine'] != 'induction' or not isinstance(case.get('depth'), int) or case['depth'] < 1 \
+            or not isinstance(case.get('base'), int) or case['base'] < case['depth']:
+        fail('engine %s needs a depth of at least 1 and a base of at least the depth' % case['engine'])
+    code, text, size, base_seconds = abc(out, 'base', 'bmc3 -v -F %d -T %d' % (case['base'], TIME_LIMIT_S))
+    if code is None:
+        return 'undecided', size, base_seconds
+    if re.search(r'was asserted in frame', text):
+        return 'different', size, base_seconds
+    if not re.search(r'No output asserted in %d frames' % case['base'], text):
+        return 'undecided', size, base_seconds
+    # ABC's ind takes the step in frame depth, after depth frames of hypothesis
+    code, text, size, step_seconds = abc(out, 'step', 'ind -v -F %d -T %d' % (case['depth'] + 1, TIME_LIMIT_S))
+    seconds = '%s + %s' % (base_seconds, step_seconds)
+    if code is None or not re.search(r'Networks are equivalent', text):
+        return 'undecided', size, seconds
+    return 'equal', size, seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
     parser.add_argument('case')
@@ -295,8 +416,9 @@ def main():
         if key not in case:
             fail('%s has no key %s' % (arguments.case, key))
     if case['clocks'] not in ('one', 'many') or case['expect'] not in ('equal', 'different') \
+            or case.get('engine', 'dprove') not in ('dprove', 'induction') \
             or any(macro not in SRAM_MODELS for macro in case.get('models', [])):
-        fail('%s: clocks, expect or models has an unknown value' % arguments.case)
+        fail('%s: clocks, expect, engine or models has an unknown value' % arguments.case)
     name = os.path.splitext(os.path.basename(arguments.case))[0]
     print('case %s: %s' % (name, case['mutant']))
 
@@ -324,6 +446,10 @@ def main():
 
     yosys(design_script('gold', copies['reference'], case, out), out, 'gold')
     yosys(design_script('gate', copies['mutated'], case, out), out, 'gate')
+    if case['clocks'] == 'one':
+        for side in ('gold', 'gate'):
+            print('%s: %s' % (side, one_clock(json.load(open(os.path.join(out, side + '_clocks.json')))['modules'][side],
+                                              side)))
     with open(os.path.join(out, 'miter.v'), 'w') as handle:
         handle.write(miter_verilog(case, json.load(open(os.path.join(out, 'gold.json')))['modules']['gold'],
                                    json.load(open(os.path.join(out, 'gate.json')))['modules']['gate']))
@@ -336,29 +462,17 @@ def main():
             fail('%s memory words after merging, expected %d, one copy of each array (%s)'
                  % (count.group(1) if count else 'no count of', expected, out))
 
-    log = os.path.join(out, 'dprove.log')
-    code = run(['yosys-abc', '-c', 'read_aiger miter.aig; print_stats; dprove -v -T %d' % TIME_LIMIT_S], log,
-               cwd=out, timeout=TIME_LIMIT_S + 120)
-    text = open(log).read()
-    if code is None:
-        verdict = 'undecided'
-    elif re.search(r'Networks are equivalent', text):
-        verdict = 'equal'
-    elif re.search(r'Networks are not equivalent', text, re.I):
-        verdict = 'different'
+    if case.get('engine', 'dprove') == 'dprove':
+        verdict, size, seconds = dprove(out)
     else:
-        verdict = 'undecided'
-    seconds = re.findall(r'Time =\s+([0-9.]+) sec', text)
-    size = re.search(r'i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)', text)
-    if not size:
-        fail('no size of the miter in %s' % log)
-    print('miter: %s inputs, %s registers, %s AND nodes; dprove: %s in %s s' % (
-        size.group(1), size.group(3), size.group(4), verdict, seconds[-1] if seconds else '?'))
+        verdict, size, seconds = induction(case, out)
+    print('miter: %s inputs, %s registers, %s AND nodes; %s: %s in %s s' % (
+        size.group(1), size.group(3), size.group(4), case.get('engine', 'dprove'), verdict, seconds))
     if verdict == case['expect']:
         print('PASS prove %s: %s' % (name, 'the mutant changes no output of %s' % case['scope']
                                      if verdict == 'equal' else 'the change is seen at an output, as it must be'))
         return
-    fail('%s: %s, expected %s (%s)' % (name, verdict, case['expect'], log))
+    fail('%s: %s, expected %s (%s)' % (name, verdict, case['expect'], out))
 
 
 if __name__ == '__main__':
