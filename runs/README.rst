@@ -27,6 +27,7 @@ its cause and fix, is in the file named in the last column.
    S6     111ea5a    release run     +0.612    0.000     +0.093    0          0     634,104      ``s6_release.rst``
    S7     9753300    sign-off        +0.612    0.000     +0.093    0          0     634,104      ``s7_mutant_bench.rst``
    R8     40fd3ba    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r8_mutant_proofs.rst``
+   R9     1ed1335    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r9_mutant_induction.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,

@@ -109,7 +109,8 @@ produce.patch``):
 The intermediate design passes the bench's workload, lags, few_terms and
 reset_core runs, and the mutant passes the six-term reduction runs as well.
 Neither is a proof. Mutant 98 therefore stays a survivor without a catching
-test or a finished proof.
+test or a finished proof. (Run R9 later proved step 2 by induction on the
+engine's one clock.)
 
 Clock switch inverter
 ---------------------
