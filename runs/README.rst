@@ -28,6 +28,7 @@ its cause and fix, is in the file named in the last column.
    S7     9753300    sign-off        +0.612    0.000     +0.093    0          0     634,104      ``s7_mutant_bench.rst``
    R8     40fd3ba    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r8_mutant_proofs.rst``
    R9     1ed1335    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r9_mutant_induction.rst``
+   S8     791bac5    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s8_final_signoff.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
