@@ -15,20 +15,23 @@ include $(sort $(wildcard tools/*.mk))
 # Sign-off
 # ==================================================================
 
-# Every result from the RTL to the GDS and the views, then the sign-off and the project's own
-# checks. All of them run, and any failure fails the target.
+# Every result from the RTL to the GDS and the views of release 1.0 and of the 1.1 clip ECO on
+# its layout, then the sign-off and the project's own checks of both. All of them run, and any
+# failure fails the target.
 SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/checks.mk),check-rate-switch check-scan-shift check-power) \
                  $(if $(wildcard tools/sim.mk),sim-x) \
                  $(if $(wildcard tools/mutants.mk),check-mutants)
 
-signoff: final
+signoff: final eco-clip-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory drc-extra || { status=1; echo "signoff: drc-extra failed"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory -k $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
+	signoff run signoff/$(DESIGN)_clip.toml || { status=1; echo "signoff: the clip ECO's sign-off failed"; }; \
+	$(MAKE) --no-print-directory eco-clip-checks || { status=1; echo "signoff: the clip ECO's checks failed"; }; \
 	exit $$status
 
 # DRC of the final layout with the kit's extra rules, which the main configuration leaves out.

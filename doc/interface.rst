@@ -87,19 +87,21 @@ register by ``rst_core_n``.
    ============= ================== ======= ================== ===================================================
    Address       Name               Access  Reset              Fields
    ============= ================== ======= ================== ===================================================
-   0x000         ``ID``             RO      0x44504414         [31:8] 0x445044, [7:4] version 1,
-                                                               [3:0] ``NUM_TERMS``, 4
+   0x000         ``ID``             RO      0x44504424         [31:8] 0x445044, [7:4] version 2
+                                                               (1 in release 1.0), [3:0] ``NUM_TERMS``, 4
    0x001         ``CTRL``           RW      0                  [0] ``STREAM_EN``
    0x002         ``RATE``           mixed   0                  [0] ``RATE_SEL`` RW, [1] ``RATE_REFUSED`` W1C,
                                                                [2] ``ACTIVE_B`` RO
    0x003         ``COMMAND``        WO      0                  [0] ``SWAP``, [1] ``CAPTURE``, [2] ``REDUCE``
    0x004         ``STATUS``         mixed   0x01               Table 3
    0x005         ``IRQ_EN``         RW      0                  [2] ``CAP_DONE``, [3] ``CAP_ERROR``,
-                                                               [5] ``RED_DONE``, [6] ``CMD_REFUSED``
+                                                               [5] ``RED_DONE``, [6] ``CMD_REFUSED``,
+                                                               [8] ``CLIPPED``
    0x006         ``TERMS``          RW      4                  [3:0] number of active terms
    0x007         ``DELAY``          RW      0                  [3:0] ``DELAY0``, [11:8] ``DELAY1``
    0x008         ``LAG``            RO      0                  [6:0] peak lag of the last reduction
    0x009         ``CYCLES``         RO      0                  [31:0] core cycles of the last reduction
+   0x00A         ``CLIP_COUNT``     RO      0                  [15:0] clipped output samples, section 3.6
    0x010 + t     ``COEF_SHADOW[t]`` RW      0x400 for t = 0,   [11:0] real part, [27:16] imaginary part
                                             else 0
    0x020 + t     ``COEF_ACTIVE[t]`` RO      0x400 for t = 0,   same format
@@ -107,6 +109,9 @@ register by ``rst_core_n``.
    0x400-0x7FF   banks              RO                         section 3.5
    0x800-0xFFF   records            RW                         section 3.5
    ============= ================== ======= ================== ===================================================
+
+Release 1.0 lacks ``STATUS`` bit 8, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. In
+release 1.0 these read 0 and ignore writes, and ``ID`` reads 0x44504414.
 
 ``NUM_TERMS`` is the number of built terms, 4 in this build, and ``TERMS``
 resets to min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
@@ -137,10 +142,11 @@ the flag stays set.
    5   ``RED_DONE``     W1C    a reduction ended
    6   ``CMD_REFUSED``  W1C    a CAPTURE or REDUCE command was refused
    7   ``SWAP_PENDING`` RO     a SWAP command waits for its copy
+   8   ``CLIPPED``      W1C    an output sample was saturated, section 3.6 (release 1.1)
    === ================ ====== ========================================================================
 
-``cfg_irq`` is high while any of ``CAP_DONE``, ``CAP_ERROR``, ``RED_DONE`` and
-``CMD_REFUSED`` is set together with its ``IRQ_EN`` bit. It is synchronized to
+``cfg_irq`` is high while any of ``CAP_DONE``, ``CAP_ERROR``, ``RED_DONE``,
+``CMD_REFUSED`` and ``CLIPPED`` is set together with its ``IRQ_EN`` bit. It is synchronized to
 ``cfg_clk``, so it rises a few cycles after the flag is set. After a write that
 clears the last enabled flag, or its enable bit, it is low no later than the
 ``cfg_ack`` of the next access.
@@ -232,6 +238,45 @@ in the core, so one more sample can be accepted in the cycle in which
 ``STREAM_EN`` falls. ``s_axis_tready`` is low by the ``cfg_ack`` of that write
 at the latest. The samples inside drain to ``m_axis``, after which ``ACT_IDLE``
 is 1.
+
+3.6 Output clipping
+-------------------
+
+Release 1.1 counts the output samples that the rounding stage saturates. A
+sample is clipped when its I part, its Q part or both lie outside the 16-bit
+range before saturation, as the Specification, section 3.2, defines. A result
+that rounds to exactly -32,768 or 32,767 is not clipped.
+
+Each clipped sample sets ``CLIPPED`` and adds 1 to ``CLIP_COUNT`` once, at the
+core clock edge that writes it into the output FIFO. The actuator pipeline never
+stalls, and the input closes early enough that the FIFO has room for every
+sample in flight (section 4), so for a sample accepted in cycle c this is the
+edge at the end of cycle c + 8. Both show it from cycle c + 9, the cycle in
+which the sample reaches ``m_axis`` when the FIFO is empty, and stalls on
+``m_axis_tready`` do not delay the count. ``CLIP_COUNT`` stops at 0xFFFF, and
+further clipped samples leave it there and keep ``CLIPPED`` set.
+
+A write to ``STATUS`` with bit 8 set clears ``CLIPPED`` and ``CLIP_COUNT``
+together. A write with bit 8 clear leaves both unchanged. When a clipped sample
+is counted in the core cycle in which the clearing write is executed, the clear
+acts first and the sample is then counted, so ``CLIPPED`` stays 1 and
+``CLIP_COUNT`` reads 1. A read of ``CLIP_COUNT`` or ``STATUS`` returns the
+value held in the core cycle in which the read is executed, so a sample counted
+at the end of that cycle is not included. At the port, a read therefore
+returns a count no smaller than the count when ``cfg_req`` rose and no larger
+than the count when ``cfg_ack`` rose, unless ``rst_core_n`` is asserted during
+the access (section 6).
+
+The count is read and cleared by two accesses, so samples counted between the
+read and the clearing write are lost to software that sums the counts. A
+``STATUS`` write that clears every flag at once, such as 0xFFFFFFFF, also
+clears ``CLIP_COUNT``.
+
+``rst_core_n`` clears ``CLIPPED``, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. Samples
+inside the actuator when it is asserted are lost and are not counted, also
+those already rounded. ``rst_cfg_n`` and ``rst_obs_n`` leave all three
+unchanged. During ``rst_cfg_n`` ``cfg_irq`` is low, and after it ends
+``cfg_irq`` follows ``CLIPPED`` and its enable again.
 
 5 Capture and reduction
 =======================
@@ -369,4 +414,11 @@ resource. Where the order is free, the table says so.
    ``TERMS`` or ``DELAY`` write during a         affects the next reduction only
    reduction
    ``rst_obs_n`` during a capture                ``CAP_ERROR``, section 5.1
+   Clipped sample counted in the cycle in which  the clear acts first, so ``CLIPPED`` stays 1 and ``CLIP_COUNT`` is
+   a write clears ``CLIPPED``                    1, section 3.6
+   Clipped sample while ``CLIP_COUNT`` is 0xFFFF ``CLIP_COUNT`` stays 0xFFFF and ``CLIPPED`` stays 1
+   ``CLIP_COUNT`` read in the core cycle in      returns the count before the sample
+   which a clipped sample is counted
+   ``rst_core_n`` while clipped samples are in   ``CLIPPED`` and ``CLIP_COUNT`` cleared, samples not yet counted are
+   flight                                        lost and never counted
    ============================================= ======================================================================

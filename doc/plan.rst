@@ -258,6 +258,15 @@ if the condition holds when the write's acknowledge arrives. The interrupt is
 the OR of the enabled status flags, passed to ``cfg_clk`` through a two-flop
 synchronizer.
 
+Release 1.1 adds the clip flag and count. The rounding stage registers a clip
+bit beside each rounded sample, on the gated actuator clock, and the bit is high
+for exactly the core cycle in which that sample is written into the output
+FIFO. The register file on the ungated core clock turns it into ``CLIPPED`` and
+a 16-bit saturating ``CLIP_COUNT``. The actuator clock runs in the cycle after
+the bit is set, because the sample then sits in the FIFO, so the bit never
+stays high for a second cycle. The 1.1 logic is built as an ECO on the routed
+1.0 layout (``doc/eco_clip.rst``).
+
 3 Arithmetic
 ============
 
@@ -313,6 +322,12 @@ Only the active terms t < TERMS_ACT are summed, where TERMS_ACT is the value of
    acc_im = sum over t < TERMS_ACT of (cr_t*Ti_t + ci_t*Tr_t)
    I_out  = sat_16(rnd(acc_re, 6))
    Q_out  = sat_16(rnd(acc_im, 6))
+
+Release 1.1 flags saturation. An output sample is clipped when
+rnd(acc_re, 6) or rnd(acc_im, 6), or both, lie outside -2^15 to 2^15 - 1, that
+is, when sat_16 changes I_out or Q_out. The register file counts clipped
+samples in ``CLIP_COUNT`` and flags them in ``STATUS`` bit 8 (Interface
+Specification, section 3.6).
 
 After reset both coefficient sets hold c_0 = 1024 + j0 and zero for every other
 term, and TERMS_ACT is min(6, NUM_TERMS), which is 4 in this build. With these
