@@ -70,6 +70,7 @@ ci:
 	tests/ci.sh \
 	    "model=python3 model/test_model.py" \
 	    "design=signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff" \
+	    "clip-design=$(MAKE) --no-print-directory eco-clip-src && signoff run signoff/$(DESIGN)_clip.toml --only lock,design,bench --out $(BUILD)/ci/signoff_clip" \
 	    "four-state=$(MAKE) --no-print-directory sim-x" \
 	    "flow=$(MAKE) --no-print-directory ci-flow" \
 	    "equiv=$(MAKE) --no-print-directory ci-equiv" \

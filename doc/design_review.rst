@@ -124,3 +124,51 @@ before timing repair and +0.376 ns after it. It still closes, but with less
 margin than recomputed. With the SRAM clock pins 0.2 to 0.3 ns ahead of their
 registers it closes at +0.626 ns in sign-off (run S3), the worst setup path of
 the block.
+
+3 Release 1.1 clip flag
+=======================
+
+The clip flag change was reviewed before its RTL patch was final, from the
+changed sections of the specification and the ECO plan (``doc/eco_clip.rst``)
+alone. The review looked at concurrency at the register port, the flag across
+the reset of each domain, and the ECO's effect on scan, the clock tree and hold.
+Table 2 lists its findings. Four of them needed no change to the design, and
+the reason stands in the fix column.
+
+.. table:: Table 2. Findings on the clip flag and its ECO
+
+   ===== ============================ ============================================== ======== ============================================== ========================
+   ID    Finding                      Failing case                                   Severity Fix or reason for none                         Covered by
+   ===== ============================ ============================================== ======== ============================================== ========================
+   CR-1  A clipped sample counted     the clip bit stays high while the actuator     high     none: ``clip_q`` has no load enable and is     @CR1@
+         more than once               clock is gated or the rounding register                 rewritten from the rounding stage's valid at
+                                      holds, and the count rises every core cycle             every actuator clock edge, and that clock
+                                                                                              runs in the cycle after, since the sample then
+                                                                                              sits in the output FIFO
+   CR-2  Clip bit set after reset     ``clip_q`` without a reset, or a synchronous   high     none: ``clip_q`` is cleared asynchronously by  @CR2@
+                                      one behind the stopped actuator clock,                  ``rst_core_n`` with the rounding registers
+                                      counts with no sample
+   CR-3  Counting cycle not           a full output FIFO at cycle c + 8 would delay  medium   specification states that the pipeline never   @CR3@
+         verifiable under stalls      the write and so the count                              stalls and the FIFO has room for every sample
+                                                                                              in flight (Interface Specification, 3.6)
+   CR-4  Counts lost between read     a clipping stream between the read of          medium   none in the design: the count is cleared with  stated in the Interface
+         and clear                    ``CLIP_COUNT`` and the clearing write, or a             ``CLIPPED`` as release 1.1 requires; the loss  Specification, 3.6
+                                      ``STATUS`` write of all ones                            and the all-ones write are stated
+   CR-5  Read bound fails across a    a read executed before ``rst_core_n`` whose    low      bound stated except when ``rst_core_n`` is     @CR5@
+         core reset                   ``cfg_ack`` rises after it                              asserted during the access
+   CR-6  ECO compares scan pins, and  a scan input compared with synthesis would be  high     the patch compares only the synthesized        ECO sign-off equiv, rtl,
+         a register absent from the   rewired, a cloned register keeps the 1.0                flops' D and reset, stops on a routed register  gatesim and frozen
+         new netlist keeps 1.0 logic  function                                                missing from the new netlist, and sign-off
+                                                                                              proves the ECO netlist against the patched
+                                                                                              synthesis and RTL
+   CR-7  New flops on one full leaf   18 flops on one leaf break the fanout limit    medium   leaves with room within 100 um and 40 ps of    ECO sign-off slack,
+         shift insertion and skew     and add clock load against 20 ps of spare               the reference's arrival, two new leaf buffers  clocks, electrical;
+                                      insertion delay                                         for the rest; every path timed again           ``check-clock-tree``
+   CR-8  New flops are unknown in     non-scan flops feed ``read_data`` and          medium   none: the flops stay off the chains as the     scan-shift check (shift
+         scan capture                 ``irq_level`` in a capture cycle                        plan states, and the ECO plan states the        only); capture is not
+                                                                                              coverage lost and the unknown sources          simulated
+   CR-9  Layout method gaps           a reused net far away, a new cell with no      medium   reuse by distance and fanout, centroids in     ECO sign-off routing,
+                                      placed neighbour, no free site, fillers                 passes with the root register as fallback,     drc, frozen
+                                      counted as changes                                      fillers cleared around new cells; sign-off's
+                                                                                              frozen counts leave fillers out
+   ===== ============================ ============================================== ======== ============================================== ========================

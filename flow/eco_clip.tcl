@@ -125,6 +125,9 @@ foreach line $patch {
     set fields [split $line " "]
     switch [lindex $fields 0] {
         net {
+            if {[$block findNet [lindex $fields 1]] ne "NULL"} {
+                error "eco: net [lindex $fields 1] exists already"
+            }
             odb::dbNet_create $block [lindex $fields 1]
         }
         cell {
@@ -433,12 +436,35 @@ proc legalize_new {} {
     }
 }
 
-# Every net of a new cell is routed again, the gaps are filled under a name of the round, and the
-# routed design is extracted.
-proc route_changes {round} {
+# Cells as they stand, so that only the nets of cells added, moved or resized in a round are
+# routed again. A net whose wire is cut outside the incremental session gets no new route.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+proc new_cell_states {} {
+    set states {}
+    foreach inst [new_insts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# The nets of each new cell changed since BEFORE are routed again, the gaps are filled under a name
+# of the round, and the routed design is extracted.
+proc route_changes {round before} {
     global out_dir fillers spef
     set touched {}
     foreach inst [new_insts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -477,7 +503,7 @@ proc violations {} {
 lappend summary {*}$clock_lines
 set room [make_room]
 legalize_new
-set rerouted [route_changes 1]
+set rerouted [route_changes 1 {}]
 lassign [violations] setup hold electrical
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 -scenes [list mode_a_fast mode_a_slow] \
     > $out_dir/round1_hold.txt
@@ -489,23 +515,27 @@ lappend summary [format "round 1: %d fillers cleared, %d nets routed, setup %.3f
 # Repair of the new nets
 # ==================================================================
 
-# Start cells keep their size and place, so repair can only buffer nets and size new cells.
-for {set round 2} {$round <= 3 && ($setup < 0.0 || $hold < 0.0 || $electrical)} {incr round} {
+# Start cells keep their size and place, so repair can only buffer nets and size new cells. Setup
+# is repaired to 0.3 ns, since sign-off's maximum RC read the new counter's path 0.22 ns slower
+# than this extraction.
+set setup_margin 0.3
+for {set round 2} {$round <= 3 && ($setup < $setup_margin || $hold < 0.0 || $electrical)} {incr round} {
     global_route -start_incremental
+    set before [new_cell_states]
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin 0.05
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
     set room [make_room]
     legalize_new
-    set rerouted [route_changes $round]
+    set rerouted [route_changes $round $before]
     lassign [violations] setup hold electrical
     lappend summary [format "round %d: %d fillers cleared, %d nets routed, setup %.3f ns, hold %.3f ns, electrical report %s" \
         $round $room $rerouted $setup $hold [expr {$electrical ? "not empty" : "empty"}]]

@@ -26,6 +26,13 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$\[\]\.]*|\d+'[bhd][0-9a-fA-F_xz]+|[(){},;.]")
 
 
+def database_name(token):
+    """An escaped identifier keeps its brackets as characters, which the database writes as \\[ and \\]."""
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
 def read_netlist(path):
     """Returns (ports, instances): ports maps each port bit to its direction,
     instances maps a name to (master, [(pin, [nets, MSB first])])."""
@@ -36,7 +43,7 @@ def read_netlist(path):
     ports = {}
     instances = {}
     for statement in body.split(";"):
-        tokens = [token if not token.startswith("\\") else token[1:] for token in TOKEN.findall(statement)]
+        tokens = [database_name(token) for token in TOKEN.findall(statement)]
         if not tokens:
             continue
         head = tokens[0]
@@ -361,7 +368,7 @@ def read_locations(def_path):
         if inside:
             match = re.match(r"\s*-\s+(\S+)\s+\S+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
             if match:
-                name = match.group(1).replace("\\", "")
+                name = match.group(1)
                 locations[name] = (int(match.group(2)), int(match.group(3)))
     return locations
 
@@ -524,12 +531,18 @@ def main():
             lines.append(f"pin {cell} {input_pin} {net_for(input_net, root)}")
         return target
 
+    # The output net of a new register is named after it, since synthesis may give it a name
+    # that a routed net already has.
+    routed_nets = set(routed.driver) | set(routed.loads) | set(routed.ports)
     for name in new_registers:
         q_net = new.pin_net[(name, "Q")]
+        target = name.split("$")[0]
+        if target in routed_nets:
+            raise SystemExit(f"net name {target} of the new register {name} is taken in the routed design")
         lines.append(f"register {name} {new.master(name)} {references[name]}")
-        lines.append(f"net {q_net}")
-        lines.append(f"pin {name} Q {q_net}")
-        resolved[q_net] = q_net
+        lines.append(f"net {target}")
+        lines.append(f"pin {name} Q {target}")
+        resolved[q_net] = target
     for name in new_registers:
         lines.append(f"pin {name} D {net_for(new.pin_net[(name, 'D')], references[name])}")
     for name, pin in changed:
