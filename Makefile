@@ -5,7 +5,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all signoff drc-extra early picture vectors ci clean
+.PHONY: all signoff drc-extra eco-clip-drc-extra early picture vectors ci clean
 
 all: final
 
@@ -16,27 +16,46 @@ include $(sort $(wildcard tools/*.mk))
 # ==================================================================
 
 # Every result from the RTL to the GDS and the views of release 1.0 and of the 1.1 clip ECO on
-# its layout, then the sign-off and the project's own checks of both. All of them run, and any
-# failure fails the target.
+# its layout, then the sign-off and the project's own checks of both. The 1.0 sign-off runs beside
+# its extra-rule DRC and the checks of both layouts, then the ECO's sign-off beside its extra-rule
+# DRC, so that two whole sign-off runs never overlap. Each part writes its log to
+# $(BUILD)/make_signoff, all of them run, and any failure fails the target.
 SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/checks.mk),check-rate-switch check-scan-shift check-power) \
                  $(if $(wildcard tools/sim.mk),sim-x) \
                  $(if $(wildcard tools/mutants.mk),check-mutants)
+SIGNOFF_LOGS   = $(BUILD)/make_signoff
+
+# $(call signoff_part,NAME,COMMAND): runs a part in the background into its log and status file
+define signoff_part
+	{ $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
+endef
 
 signoff: final eco-clip-views
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory drc-extra || { status=1; echo "signoff: drc-extra failed"; }; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory -k $$check || { status=1; echo "signoff: $$check failed"; }; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	echo "sign-off of 1.0, its extra-rule DRC and the checks of both layouts, logs in $(SIGNOFF_LOGS)"; \
+	$(call signoff_part,signoff,signoff run signoff/$(DESIGN).toml) \
+	$(call signoff_part,drc_extra,$(MAKE) --no-print-directory drc-extra) \
+	$(call signoff_part,checks,for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory -k $$check || { echo "signoff: $$check failed"; failed=1; }; done; exit $${failed:-0}) \
+	$(call signoff_part,clip_checks,$(MAKE) --no-print-directory eco-clip-checks) \
+	wait; \
+	echo "sign-off of the clip ECO and its extra-rule DRC"; \
+	$(call signoff_part,clip_signoff,signoff run signoff/$(DESIGN)_clip.toml) \
+	$(call signoff_part,clip_drc_extra,$(MAKE) --no-print-directory eco-clip-drc-extra) \
+	wait; \
+	status=0; \
+	for part in signoff drc_extra checks clip_checks clip_signoff clip_drc_extra; do \
+	    echo "=== $$part: $$(grep -E '^SIGNOFF |^PASS |^FAIL |passed, .* failed|: (PASS|FAIL)' $(SIGNOFF_LOGS)/$$part.log | tail -n 12)"; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" != 0 ]; then status=1; echo "signoff: $$part failed"; fi; \
 	done; \
-	signoff run signoff/$(DESIGN)_clip.toml || { status=1; echo "signoff: the clip ECO's sign-off failed"; }; \
-	$(MAKE) --no-print-directory eco-clip-checks || { status=1; echo "signoff: the clip ECO's checks failed"; }; \
 	exit $$status
 
 # DRC of the final layout with the kit's extra rules, which the main configuration leaves out.
 drc-extra: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules
+
+eco-clip-drc-extra: $(ECO_CLIP_GDS)
+	signoff run signoff/$(DESIGN)_clip_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules_clip
 
 # Constraints and placement of the placed DEF, before the clock tree and routing.
 early: $(PLACE_DEF)

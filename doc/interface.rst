@@ -208,6 +208,50 @@ A bank write waits like a bank read, then is acknowledged and ignored. A record
 write stores the whole word, and a record read returns it. The record and bank
 formats are given in the Specification, sections 3.3 and 3.6 to 3.8.
 
+3.6 Output clipping
+-------------------
+
+Release 1.1 counts the output samples that the rounding stage saturates. A
+sample is clipped when its I part, its Q part or both lie outside the 16-bit
+range before saturation, as the Specification, section 3.2, defines. A result
+that rounds to exactly -32,768 or 32,767 is not clipped.
+
+Each clipped sample sets ``CLIPPED`` and adds 1 to ``CLIP_COUNT`` once, at the
+core clock edge that writes it into the output FIFO. The actuator pipeline never
+stalls, and the input closes early enough that the FIFO has room for every
+sample in flight (section 4), so for a sample accepted in cycle c this is the
+edge at the end of cycle c + 8. Both show it from cycle c + 9, the cycle in
+which the sample reaches ``m_axis`` when the FIFO is empty, and stalls on
+``m_axis_tready`` do not delay the count. ``CLIP_COUNT`` stops at 0xFFFF, and
+further clipped samples leave it there and keep ``CLIPPED`` set.
+
+Whether a sample clips depends on the coefficient set that it uses. Around a
+SWAP, where section 7 leaves the set of some samples free, the count of those
+samples is known only once they leave.
+
+A write to ``STATUS`` with bit 8 set clears ``CLIPPED`` and ``CLIP_COUNT``
+together. A write with bit 8 clear leaves both unchanged. When a clipped sample
+is counted in the core cycle in which the clearing write is executed, the clear
+acts first and the sample is then counted, so ``CLIPPED`` stays 1 and
+``CLIP_COUNT`` reads 1. A read of ``CLIP_COUNT`` or ``STATUS`` returns the
+value held in the core cycle in which the read is executed, so a sample counted
+at the end of that cycle is not included. At the port, a read therefore
+returns a count no smaller than the count when ``cfg_req`` rose and no larger
+than the count when ``cfg_ack`` rose, unless ``rst_core_n`` is asserted during
+the access (section 6).
+
+The count is read and cleared by two accesses, so samples counted between the
+read and the clearing write are lost to software that sums the counts. A
+``STATUS`` write that clears every flag at once, such as 0xFFFFFFFF, also
+clears ``CLIP_COUNT``.
+
+``rst_core_n`` clears ``CLIPPED``, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. Samples
+inside the actuator when it is asserted are lost. Those already written into the
+output FIFO were counted and are cleared with the count, and the others are
+never counted. ``rst_cfg_n`` and ``rst_obs_n`` leave all three
+unchanged. During ``rst_cfg_n`` ``cfg_irq`` is low, and after it ends
+``cfg_irq`` follows ``CLIPPED`` and its enable again.
+
 4 Stream
 ========
 
@@ -238,45 +282,6 @@ in the core, so one more sample can be accepted in the cycle in which
 ``STREAM_EN`` falls. ``s_axis_tready`` is low by the ``cfg_ack`` of that write
 at the latest. The samples inside drain to ``m_axis``, after which ``ACT_IDLE``
 is 1.
-
-3.6 Output clipping
--------------------
-
-Release 1.1 counts the output samples that the rounding stage saturates. A
-sample is clipped when its I part, its Q part or both lie outside the 16-bit
-range before saturation, as the Specification, section 3.2, defines. A result
-that rounds to exactly -32,768 or 32,767 is not clipped.
-
-Each clipped sample sets ``CLIPPED`` and adds 1 to ``CLIP_COUNT`` once, at the
-core clock edge that writes it into the output FIFO. The actuator pipeline never
-stalls, and the input closes early enough that the FIFO has room for every
-sample in flight (section 4), so for a sample accepted in cycle c this is the
-edge at the end of cycle c + 8. Both show it from cycle c + 9, the cycle in
-which the sample reaches ``m_axis`` when the FIFO is empty, and stalls on
-``m_axis_tready`` do not delay the count. ``CLIP_COUNT`` stops at 0xFFFF, and
-further clipped samples leave it there and keep ``CLIPPED`` set.
-
-A write to ``STATUS`` with bit 8 set clears ``CLIPPED`` and ``CLIP_COUNT``
-together. A write with bit 8 clear leaves both unchanged. When a clipped sample
-is counted in the core cycle in which the clearing write is executed, the clear
-acts first and the sample is then counted, so ``CLIPPED`` stays 1 and
-``CLIP_COUNT`` reads 1. A read of ``CLIP_COUNT`` or ``STATUS`` returns the
-value held in the core cycle in which the read is executed, so a sample counted
-at the end of that cycle is not included. At the port, a read therefore
-returns a count no smaller than the count when ``cfg_req`` rose and no larger
-than the count when ``cfg_ack`` rose, unless ``rst_core_n`` is asserted during
-the access (section 6).
-
-The count is read and cleared by two accesses, so samples counted between the
-read and the clearing write are lost to software that sums the counts. A
-``STATUS`` write that clears every flag at once, such as 0xFFFFFFFF, also
-clears ``CLIP_COUNT``.
-
-``rst_core_n`` clears ``CLIPPED``, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. Samples
-inside the actuator when it is asserted are lost and are not counted, also
-those already rounded. ``rst_cfg_n`` and ``rst_obs_n`` leave all three
-unchanged. During ``rst_cfg_n`` ``cfg_irq`` is low, and after it ends
-``cfg_irq`` follows ``CLIPPED`` and its enable again.
 
 5 Capture and reduction
 =======================
@@ -349,7 +354,8 @@ the others and released in any order. Each must be held low for at least
    ``rst_core_n`` ``s_axis_tready`` and ``m_axis_tvalid`` low, samples  registers at reset values, ``STREAM_EN``
                   inside are lost, a running capture or reduction is    0, so the stream stays closed, core on
                   abandoned without a flag, register accesses wait      ``clk_a``, records and banks keep their
-                                                                        contents
+                                                                        contents, ``CLIPPED``, ``IRQ_EN`` bit 8
+                                                                        and ``CLIP_COUNT`` 0 (release 1.1)
    ``rst_obs_n``  observation words ignored, a running capture ends     a following capture records normally
                   with ``CAP_ERROR``, stream and registers unaffected
    ``rst_cfg_n``  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally

@@ -16,6 +16,8 @@ from pathlib import Path
 MAX_TERMS        = 8
 RESET_TERMS      = 6
 COEF_ONE         = 1024
+OUTPUT_BITS      = 16
+CLIP_COUNT_MAX   = 0xFFFF
 TERM_ORDERS      = ((0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (1, 2), (2, 1), (0, 2))
 
 RECORD_WORDS     = 512
@@ -161,17 +163,28 @@ def identity_coefficients():
     return [(COEF_ONE, 0)] + [(0, 0)] * (MAX_TERMS - 1)
 
 
-def actuator_sample(history, coefficients, terms):
+def actuator_rounded(history, coefficients, terms):
+    """rnd(acc_re, 6) and rnd(acc_im, 6), before the output saturation."""
     acc_re = 0
     acc_im = 0
     for term, coef in zip(basis_terms(history, terms), coefficients[:terms]):
         acc_re += coef[0] * term[0] - coef[1] * term[1]
         acc_im += coef[0] * term[1] + coef[1] * term[0]
-    return sat(rnd(acc_re, 6), 16), sat(rnd(acc_im, 6), 16)
+    return rnd(acc_re, 6), rnd(acc_im, 6)
+
+
+def clipped(rounded):
+    """True when sat_16 changes the real part, the imaginary part or both."""
+    return any(sat(part, OUTPUT_BITS) != part for part in rounded)
+
+
+def actuator_sample(history, coefficients, terms):
+    re, im = actuator_rounded(history, coefficients, terms)
+    return sat(re, OUTPUT_BITS), sat(im, OUTPUT_BITS)
 
 
 class Actuator:
-    """Sample-accurate actuator: delay line, active set and TERMS_ACT."""
+    """Sample-accurate actuator: delay line, active set, TERMS_ACT and the clip count."""
 
     def __init__(self, num_terms=RESET_TERMS):
         self.num_terms = num_terms
@@ -182,6 +195,12 @@ class Actuator:
         self.before_previous = (0, 0)
         self.coefficients = identity_coefficients()
         self.terms = reset_terms(self.num_terms)
+        self.clear_clip()
+
+    def clear_clip(self):
+        """A STATUS write with bit 8 set clears CLIPPED and CLIP_COUNT."""
+        self.clip_flag = False
+        self.clip_count = 0
 
     def load(self, coefficients, terms):
         padded = list(coefficients) + [(0, 0)] * MAX_TERMS
@@ -193,7 +212,11 @@ class Actuator:
         history = (x, self.previous, self.before_previous)
         self.before_previous = self.previous
         self.previous = x
-        return pack_stream(*actuator_sample(history, self.coefficients, self.terms))
+        rounded = actuator_rounded(history, self.coefficients, self.terms)
+        if clipped(rounded):
+            self.clip_flag = True
+            self.clip_count = min(self.clip_count + 1, CLIP_COUNT_MAX)
+        return pack_stream(*(sat(part, OUTPUT_BITS) for part in rounded))
 
     def run(self, words):
         return [self.step(word) for word in words]

@@ -90,6 +90,54 @@ def output_saturates_at_both_rails():
     expect(model.unpack_stream(low[2]), (-32768, -32768), "negative rail")
 
 
+def diagonal_words(values):
+    return [model.pack_stream(16 * value, 16 * value) for value in values]
+
+
+def clip_run(coefficient, values):
+    actuator = model.Actuator(4)
+    actuator.load([coefficient], 1)
+    increments = []
+    for word in diagonal_words(values):
+        before = actuator.clip_count
+        actuator.step(word)
+        increments.append(actuator.clip_count - before)
+    return actuator, increments
+
+
+@test
+def clip_parts_and_exact_rails():
+    # On I = Q, 1 - j gives I = 32 x12 and Q = 0, 1 + j the reverse, 1057/1024 both.
+    values = [1023, 1024, -1024, -1025, 1984, 1985, -1984, -1985]
+    expect(clip_run((1024, -1024), values)[1], [0, 1, 0, 1, 1, 1, 1, 1], "1 - j, I only")
+    expect(clip_run((1024, 1024), values)[1], [0, 1, 0, 1, 1, 1, 1, 1], "1 + j, Q only")
+    expect(clip_run((1057, 0), values)[1], [0, 0, 0, 0, 0, 1, 0, 1], "1057/1024, both parts once")
+    expect(clip_run((1024, 0), values + [2047, -2048])[1], [0] * 10, "identity")
+    history = ((-1024, -1024), (0, 0), (0, 0))
+    expect(model.actuator_rounded(history, [(1024, -1024)], 1), (-32768, 0), "exactly -32768")
+    history = ((1984, 1984), (0, 0), (0, 0))
+    expect(model.actuator_rounded(history, [(1057, 0)], 1), (32767, 32767), "exactly 32767")
+    expect(model.clipped((32767, -32768)), False, "rails are not clipped")
+    expect(model.clipped((0, 32768)), True, "Q above the rail")
+    expect(model.clipped((-32769, 0)), True, "I below the rail")
+
+
+@test
+def clip_count_saturates_and_clears():
+    actuator, increments = clip_run((2047, 0), [2047] * (model.CLIP_COUNT_MAX + 5))
+    expect(actuator.clip_count, 0xFFFF, "count after 65,540 clipped samples")
+    expect(actuator.clip_flag, True, "CLIPPED at the top")
+    expect(sum(increments), model.CLIP_COUNT_MAX, "increments")
+    actuator.clear_clip()
+    expect((actuator.clip_flag, actuator.clip_count), (False, 0), "after a clear")
+    actuator.step(diagonal_words([2047])[0])
+    expect((actuator.clip_flag, actuator.clip_count), (True, 1), "first sample after a clear")
+    actuator.step(diagonal_words([0])[0])
+    expect((actuator.clip_flag, actuator.clip_count), (True, 1), "a sample that does not clip")
+    actuator.reset()
+    expect((actuator.clip_flag, actuator.clip_count), (False, 0), "after core reset")
+
+
 @test
 def inactive_terms_contribute_nothing():
     generator = random.Random(2)
