@@ -140,21 +140,21 @@ the reason stands in the fix column.
    ===== ============================ ============================================== ======== ============================================== ========================
    ID    Finding                      Failing case                                   Severity Fix or reason for none                         Covered by
    ===== ============================ ============================================== ======== ============================================== ========================
-   CR-1  A clipped sample counted     the clip bit stays high while the actuator     high     none: ``clip_q`` has no load enable and is     @CR1@
+   CR-1  A clipped sample counted     the clip bit stays high while the actuator     high     none: ``clip_q`` has no load enable and is     ``stalls``, ``swap``
          more than once               clock is gated or the rounding register                 rewritten from the rounding stage's valid at
                                       holds, and the count rises every core cycle             every actuator clock edge, and that clock
                                                                                               runs in the cycle after, since the sample then
                                                                                               sits in the output FIFO
-   CR-2  Clip bit set after reset     ``clip_q`` without a reset, or a synchronous   high     none: ``clip_q`` is cleared asynchronously by  @CR2@
+   CR-2  Clip bit set after reset     ``clip_q`` without a reset, or a synchronous   high     none: ``clip_q`` is cleared asynchronously by  ``reset_core``, gatesim
                                       one behind the stopped actuator clock,                  ``rst_core_n`` with the rounding registers
                                       counts with no sample
-   CR-3  Counting cycle not           a full output FIFO at cycle c + 8 would delay  medium   specification states that the pipeline never   @CR3@
+   CR-3  Counting cycle not           a full output FIFO at cycle c + 8 would delay  medium   specification states that the pipeline never   ``stalls``
          verifiable under stalls      the write and so the count                              stalls and the FIFO has room for every sample
                                                                                               in flight (Interface Specification, 3.6)
    CR-4  Counts lost between read     a clipping stream between the read of          medium   none in the design: the count is cleared with  stated in the Interface
          and clear                    ``CLIP_COUNT`` and the clearing write, or a             ``CLIPPED`` as release 1.1 requires; the loss  Specification, 3.6
                                       ``STATUS`` write of all ones                            and the all-ones write are stated
-   CR-5  Read bound fails across a    a read executed before ``rst_core_n`` whose    low      bound stated except when ``rst_core_n`` is     @CR5@
+   CR-5  Read bound fails across a    a read executed before ``rst_core_n`` whose    low      bound stated except when ``rst_core_n`` is     stated only
          core reset                   ``cfg_ack`` rises after it                              asserted during the access
    CR-6  ECO compares scan pins, and  a scan input compared with synthesis would be  high     the patch compares only the synthesized        ECO sign-off equiv, rtl,
          a register absent from the   rewired, a cloned register keeps the 1.0                flops' D and reset, stops on a routed register  gatesim and frozen
@@ -172,3 +172,12 @@ the reason stands in the fix column.
                                       counted as changes                                      fillers cleared around new cells; sign-off's
                                                                                               frozen counts leave fillers out
    ===== ============================ ============================================== ======== ============================================== ========================
+
+CR-1 and CR-2 are also planted as faults in the patched copy of the RTL
+(``tests/faults/clip_*.patch``), and the ECO sign-off's faults check shows the
+bench failing on them. The twelve other faults of the clip logic that were built
+by hand in scratch copies each failed at least one bench run: a count that does
+not saturate, a clear that wins over the count in their shared cycle (two
+forms), ``CLIPPED``, ``CLIP_COUNT`` and ``IRQ_EN`` bit 8 each without its
+reset, I or Q ignored, the two bit-8 fields reading 0, the count at the wrong
+address and ``CLIPPED`` missing from ``cfg_irq``.

@@ -226,6 +226,15 @@ patch = "tests/faults/short_covariance_pair.patch"
 build = "make eco-clip-src"
 fails = "bench"
 
+# Findings of the clip change's review, planted in the patched copy of the RTL
+[[fault]]
+patch = "tests/faults/clip_bit_without_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_bit_no_reset.patch"
+fails = "bench"
+
 # ==================================================================
 # Hand-off views
 # ==================================================================

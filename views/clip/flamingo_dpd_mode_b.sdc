@@ -708,8 +708,8 @@ set_input_delay 0.0000 -clock [get_clocks {clk_b}] -min -add_delay -reference_pi
 set_input_delay 8.1380 -clock [get_clocks {clk_b}] -max -add_delay -reference_pin [get_pins {u_act.u_fifo.entry[0][1]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
 set_input_delay 0.0000 -clock [get_clocks {obs_clk}] -min -add_delay -reference_pin [get_pins {u_cap.u_fifo_write.entry[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
 set_input_delay 32.5520 -clock [get_clocks {obs_clk}] -max -add_delay -reference_pin [get_pins {u_cap.u_fifo_write.entry[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[15]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 25.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[15]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 25.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_b}] -min -add_delay -reference_pin [get_pins {u_act.u_fifo.entry[0][1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 8.1380 -clock [get_clocks {clk_b}] -max -add_delay -reference_pin [get_pins {u_act.u_fifo.entry[0][1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_b}] -min -add_delay -reference_pin [get_pins {u_act.u_fifo.entry[0][1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
@@ -724,8 +724,8 @@ set_output_delay 0.0000 -clock [get_clocks {clk_b}] -min -add_delay -reference_p
 set_output_delay 8.1380 -clock [get_clocks {clk_b}] -max -add_delay -reference_pin [get_pins {u_act.u_fifo.entry[0][1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
 set_output_delay 0.0000 -clock [get_clocks {obs_clk}] -min -add_delay -reference_pin [get_pins {u_cap.u_fifo_write.entry[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
 set_output_delay 32.5520 -clock [get_clocks {obs_clk}] -max -add_delay -reference_pin [get_pins {u_cap.u_fifo_write.entry[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[15]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 25.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[15]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 25.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_cfg.cfg_rdata[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
 
 # ==================================================================
 # Exceptions
