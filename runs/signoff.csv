@@ -17,3 +17,21 @@ flamingo_dpd,setup_slack_ns,0.626049
 flamingo_dpd,synth_cells,40972
 flamingo_dpd,timed_endpoints,27770
 flamingo_dpd,wire_length_um,2.36343e+06
+flamingo_dpd_clip,bench_latency_cycles,9
+flamingo_dpd_clip,bench_load_end_ns,226704
+flamingo_dpd_clip,bench_load_start_ns,11354.5
+flamingo_dpd_clip,bench_reduce_cycles,23310
+flamingo_dpd_clip,bench_sample_cycles,2
+flamingo_dpd_clip,cell_area_um2,636105
+flamingo_dpd_clip,core_area_um2,1.99842e+06
+flamingo_dpd_clip,die_area_um2,2.08618e+06
+flamingo_dpd_clip,excepted_endpoints,858
+flamingo_dpd_clip,exceptions,32
+flamingo_dpd_clip,hold_slack_ns,0.093489
+flamingo_dpd_clip,max_delays_ns,92.828
+flamingo_dpd_clip,period_ns,8.138
+flamingo_dpd_clip,power_mw,60.0923
+flamingo_dpd_clip,setup_slack_ns,0.442003
+flamingo_dpd_clip,synth_cells,41277
+flamingo_dpd_clip,timed_endpoints,27469
+flamingo_dpd_clip,wire_length_um,2.41747e+06
