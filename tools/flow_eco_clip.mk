@@ -119,7 +119,7 @@ eco-clip-checks: $(ECO_CLIP_VIEWS)
 	@status=0; \
 	for check in $(ECO_CLIP_CHECKS); do \
 	    $(ECO_CLIP_MAKE) -k $$check \
-	        SIM_RTL="$$(ls $(ECO_CLIP_SRC)/rtl/*.v | grep -v '/flamingo_dpd.v$$' | sort) $(ECO_CLIP_SRC)/rtl/flamingo_dpd.v" \
+	        SIM_RTL="$$(ls $(ECO_CLIP_SRC)/rtl/*.v | grep -v '/flamingo_dpd.v$$' | sort | tr '\n' ' ')$(ECO_CLIP_SRC)/rtl/flamingo_dpd.v" \
 	        SIM_BENCH="$(ECO_CLIP_SRC)/tb/flamingo_dpd_tb_pkg.sv $(ECO_CLIP_SRC)/tb/flamingo_dpd_tb.sv" \
 	        || { status=1; echo "eco-clip: $$check failed"; }; \
 	done; \
