@@ -28,7 +28,7 @@ SIGNOFF_LOGS   = $(BUILD)/make_signoff
 
 # $(call signoff_part,NAME,COMMAND): runs a part in the background into its log and status file
 define signoff_part
-	{ $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
+	{ ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
 endef
 
 signoff: final eco-clip-views
