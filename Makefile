@@ -26,6 +26,11 @@ SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/mutants.mk),check-mutants)
 SIGNOFF_LOGS   = $(BUILD)/make_signoff
 
+# The parts run side by side once the layouts and views are built, so none of them may look at the
+# steps' input hashes again: two makes that rewrite one inputs.sha at once collide.
+SIGNOFF_MAKE   = $(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(FINAL_GDS) -o $(VIEWS_STAMP) \
+                 -o $(ECO_CLIP_DEF) -o $(ECO_CLIP_GDS) -o $(ECO_CLIP_VIEWS)
+
 # $(call signoff_part,NAME,COMMAND): runs a part in the background into its log and status file
 define signoff_part
 	{ ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
@@ -35,13 +40,13 @@ signoff: final eco-clip-views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	echo "sign-off of 1.0, its extra-rule DRC and the checks of both layouts, logs in $(SIGNOFF_LOGS)"; \
 	$(call signoff_part,signoff,signoff run signoff/$(DESIGN).toml) \
-	$(call signoff_part,drc_extra,$(MAKE) --no-print-directory drc-extra) \
-	$(call signoff_part,checks,for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory -k $$check || { echo "signoff: $$check failed"; failed=1; }; done; exit $${failed:-0}) \
-	$(call signoff_part,clip_checks,$(MAKE) --no-print-directory eco-clip-checks) \
+	$(call signoff_part,drc_extra,$(SIGNOFF_MAKE) drc-extra) \
+	$(call signoff_part,checks,for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) -k $$check || { echo "signoff: $$check failed"; failed=1; }; done; exit $${failed:-0}) \
+	$(call signoff_part,clip_checks,$(SIGNOFF_MAKE) eco-clip-checks) \
 	wait; \
 	echo "sign-off of the clip ECO and its extra-rule DRC"; \
 	$(call signoff_part,clip_signoff,signoff run signoff/$(DESIGN)_clip.toml) \
-	$(call signoff_part,clip_drc_extra,$(MAKE) --no-print-directory eco-clip-drc-extra) \
+	$(call signoff_part,clip_drc_extra,$(SIGNOFF_MAKE) eco-clip-drc-extra) \
 	wait; \
 	status=0; \
 	for part in signoff drc_extra checks clip_checks clip_signoff clip_drc_extra; do \
