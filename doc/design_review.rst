@@ -157,7 +157,7 @@ the reason stands in the fix column.
    CR-5  Read bound fails across a    a read executed before ``rst_core_n`` whose    low      bound stated except when ``rst_core_n`` is     stated only
          core reset                   ``cfg_ack`` rises after it                              asserted during the access
    CR-6  ECO compares scan pins, and  a scan input compared with synthesis would be  high     the patch compares only the synthesized        ECO sign-off equiv, rtl,
-         a register absent from the   rewired, a cloned register keeps the 1.0                flops' D and reset, stops on a routed register  gatesim and frozen
+         a register absent from the   rewired, a cloned register keeps the 1.0                flops' D and reset, stops on a routed flop     gatesim and frozen
          new netlist keeps 1.0 logic  function                                                missing from the new netlist, and sign-off
                                                                                               proves the ECO netlist against the patched
                                                                                               synthesis and RTL
@@ -165,7 +165,7 @@ the reason stands in the fix column.
          shift insertion and skew     and add clock load against 20 ps of spare               the reference's arrival, two new leaf buffers  clocks, electrical;
                                       insertion delay                                         for the rest; every path timed again           ``check-clock-tree``
    CR-8  New flops are unknown in     non-scan flops feed ``read_data`` and          medium   none: the flops stay off the chains as the     scan-shift check (shift
-         scan capture                 ``irq_level`` in a capture cycle                        plan states, and the ECO plan states the        only); capture is not
+         scan capture                 ``irq_level`` in a capture cycle                        plan states, and the ECO plan states the       only); capture is not
                                                                                               coverage lost and the unknown sources          simulated
    CR-9  Layout method gaps           a reused net far away, a new cell with no      medium   reuse by distance and fanout, centroids in     ECO sign-off routing,
                                       placed neighbour, no free site, fillers                 passes with the root register as fallback,     drc, frozen

@@ -716,7 +716,8 @@ Table 14 compares the plan's estimate with the frozen outline, at four terms.
    ======================= ==================== ========================== =======================================
 
 Changes to the RTL after the freeze need a reason from a report, a review or a
-failing test. Table 15 lists them. None changes the outline.
+failing test. Table 15 lists them. None changes the outline, and the last is
+made as an ECO, so the frozen RTL stays as it is.
 
 .. table:: Table 15. Changes after the freeze
 
@@ -732,6 +733,9 @@ failing test. Table 15 lists them. None changes the outline.
                                                               switch and the mux2 test mux
    7d7f352   switch enable flops released from the reset      a reset asserted while the selected clock was
              pin (section 5.2)                                high cut that pulse to 0.12 ns (DR-19)
+   d765ee3   release 1.1 clip flag and count, as an ECO on    host software could not see saturation of the
+             the routed 1.0 database with ``rtl/`` unchanged  output words (Interface Specification, 3.6)
+             (``doc/eco_clip.rst``)
    ========= ================================================ ================================================
 
 The halo area covers the inner and north sides of each column and the

@@ -3,7 +3,7 @@ S6 Release run, 1.0
 ===================
 
 The sign-off ran with its release bars (``signoff run --release``) on commit
-111ea5a, tagged ``v1.0``, in the clean checkout of run S5 and on its layout.
+111ea5a, the release 1.0 commit, in the clean checkout of run S5 and on its layout.
 The commits after 3b318fc change only documents, ``tools/README.rst`` and the
 Makefile's handling of a failing check, so the S5 layout is that of the
 release.
