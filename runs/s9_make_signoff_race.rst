@@ -6,7 +6,8 @@ S9 make signoff with the clip ECO, a race
 limits, with an empty build folder and an empty HOME. It was the first clean
 run that builds the 1.1 clip ECO beside 1.0 and runs the parts of the sign-off
 side by side: the 1.0 sign-off with its extra-rule DRC and the checks of both
-layouts, then the ECO's sign-off with its extra-rule DRC.
+layouts, then the ECO's sign-off with its extra-rule DRC. The run took 81
+minutes.
 
 Both sign-off runs passed, and the 1.0 and ECO layouts were identical, byte for
 byte in their DEF, to the ones that run E1 signed off::
@@ -14,6 +15,7 @@ byte in their DEF, to the ones that run E1 signed off::
    SIGNOFF PASS flamingo_dpd: 32 passed; not applicable: frozen, levels
    SIGNOFF PASS flamingo_dpd_clip: 33 passed; not applicable: levels
    PASS  drc          3 of 3 items passed, 1765 s        (1.0, extra rules)
+   PASS  drc          3 of 3 items passed, 2013 s        (ECO, extra rules)
 
 Two of the project's checks did not run::
 
