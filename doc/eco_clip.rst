@@ -8,7 +8,7 @@ Flamingo-DPD 1.1 Clip Flag ECO Plan
 Release 1.1 adds the output clip flag and count of the Interface
 Specification, section 3.6, to the routed 1.0 layout as a functional ECO. The
 1.0 RTL, constraints, flow scripts and sign-off configuration stay as they are,
-and ``make`` still rebuilds and signs off the 1.0 database. The RTL and
+and ``make`` still rebuilds the 1.0 database and runs its sign-off as before. The RTL and
 testbench changes are the patches in ``eco/clip/``, which make applies to
 copies under ``build/eco_clip/src``.
 

@@ -116,7 +116,8 @@ are listed with their versions in Tools of flamingo_dpd, section 1. ``make
 final`` took about 5 minutes in run S5. Most of it is spent in the ECO stage,
 which balances the rise and fall delay of the clock switch by routing up to
 eight sizings of its gates, in about 4 minutes. ``make signoff`` adds the whole
-sign-off and the project's checks. ``make ci`` runs the checks of continuous
+sign-off and the project's checks, and builds and checks the release 1.1 ECO
+layout as well (section 8). ``make ci`` runs the checks of continuous
 integration, through placement only.
 
 The views are deterministic. Two builds from the same final layout, on one and
@@ -624,3 +625,78 @@ them:
   neither constrained nor simulated, and no test patterns are delivered.
 - Power was measured in mode A only, and the IR drop at the workload's power
   at the typical corner only.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds the output clip flag and count as an ECO on the routed 1.0
+layout (Release Notes, section 1). The ports, pins, outline, supply straps and
+constraints are those of release 1.0, and sections 1 to 7 hold for both
+releases except where this section says otherwise.
+
+8.1 Registers
+-------------
+
+Table 14 lists the register bits that release 1.1 adds. Release 1.0 lacks them:
+there they read 0 and ignore writes, and ``ID`` reads 0x44504414. Software
+tells the releases apart by the ``ID`` version field, bits 7:4.
+
+.. table:: Table 14. Register bits of release 1.1
+
+   ========= ================ ======= =========================================================
+   Address   Register         Bits    Release 1.1
+   ========= ================ ======= =========================================================
+   0x000     ``ID``           7:4     version 2, so ``ID`` reads 0x44504424
+   0x004     ``STATUS``       8       ``CLIPPED``, W1C: an output sample was saturated
+   0x005     ``IRQ_EN``       8       ``CLIPPED`` raises ``cfg_irq``
+   0x00A     ``CLIP_COUNT``   15:0    clipped output samples, saturating at 0xFFFF, cleared
+                                      with ``CLIPPED``
+   ========= ================ ======= =========================================================
+
+In bring-up step 3 of section 4.2, ``ID`` returns 0x44504424 on release 1.1.
+The host can enable ``CLIPPED`` in step 6 and watch it while it adapts the
+coefficients. A new coefficient set that clips shows in ``CLIP_COUNT`` from the
+samples that use it.
+
+8.2 Views
+---------
+
+The 1.1 views are built by ``make eco-clip-views`` from the ECO database into
+``build/eco_clip/views``, with the files and sessions of Table 1, and
+``make eco-clip-views-commit`` copies the LEF, timing models and constraints
+into ``views/clip/``. The ECO's sign-off compares ``views/clip/`` with the
+views just built, and the main sign-off compares ``views/`` with the 1.0 build.
+The LEF of release 1.1 equals that of 1.0. The timing models differ by the few
+picoseconds that the new loads on the register file's clock leaves and nets
+move, and the constraints name another register clock pin at the mean clock
+arrival of the core domain as the reference of the stream and scan budgets
+(section 1.1). The GDS, DEF and netlists of release 1.1 are in
+``build/eco_clip/final`` and ``build/eco_clip/views``.
+
+8.3 Clocks and test
+-------------------
+
+The 18 new registers of the register file sit on the ungated core clock: two on
+existing leaves of the 1.0 tree that had room, and 16 on two new leaf buffers
+on the parent net of the register file's leaves. ``clip_q`` of the rounding
+stage sits on an existing leaf of the actuator's gated clock. Table 15 gives the
+insertion delay and skew of the ECO layout beside those of release 1.0 (run
+S10).
+
+.. table:: Table 15. Core insertion delay and skew, 1.0 and 1.1
+
+   ================== ================ ================
+   Mode and corner    1.0              1.1
+   ================== ================ ================
+   ``mode_a``, slow   2.680 / 0.361 ns 2.684 / 0.364 ns
+   ``mode_a``, fast   1.163 / 0.177 ns 1.163 / 0.178 ns
+   ``mode_b``, slow   2.664 / 0.361 ns 2.665 / 0.364 ns
+   ``mode_b``, fast   1.155 / 0.177 ns 1.154 / 0.178 ns
+   ================== ================ ================
+
+The new flops are outside the eight scan chains, whose order and lengths
+(Table 11) are unchanged. Their logic is therefore not covered by scan test, and
+in a capture cycle they are unknown sources, which reach ``read_data`` and
+``irq_level``, unless ``rst_core_n`` clears them first. The scan-shift
+simulation passes through all eight chains on the ECO layout at the slow and
+fast corners.

@@ -29,11 +29,16 @@ its cause and fix, is in the file named in the last column.
    R8     40fd3ba    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r8_mutant_proofs.rst``
    R9     1ed1335    mutant proofs   n/a       n/a       n/a       n/a        n/a   n/a          ``r9_mutant_induction.rst``
    S8     791bac5    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s8_final_signoff.rst``
+   E1     3c5701c    clip ECO        +0.442    0.000     +0.093    0          0     636,105      ``e1_clip_eco.rst``
+   S9     1861c84    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s9_make_signoff_race.rst``
+   S9     1861c84    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s9_make_signoff_race.rst``
+   S10    1cca60b    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s10_release_signoff.rst``
+   S10    1cca60b    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s10_release_signoff.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
 including macros; from R2 on: placed cells without macros). Slacks up to R4 are
-the layout tool's own, as is R5's; S1, S2 and S5 are sign-off's, with extracted parasitics. Overflow at placement is the
+the layout tool's own, as is R5's; S1, S2 and S5 are sign-off's, with extracted parasitics, as are E1's, of the clip ECO layout, and those of S9 and S10, of both layouts (1.0, then 1.1). Overflow at placement is the
 placer's final density overflow; global-route overflow is given from the first
 routed run on. Hold before the clock tree is timed with ideal clocks and is
 repaired after it.
