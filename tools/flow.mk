@@ -14,7 +14,7 @@ RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB    := flow/flow_lib.tcl tools/layout_hooks.tcl
 LAYOUT_TOOL := laypnr -exit
-LAYOUT_ENV  := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS)
+LAYOUT_ENV   = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DESIGN=$(DESIGN)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
@@ -41,7 +41,7 @@ endef
 
 FORCE:
 
-.PHONY: synth synth-sweep floorplan place cts route eco gds views final check-clock-tree ci-flow ci-equiv
+.PHONY: synth synth-sweep floorplan place regions cts route eco gds views final check-clock-tree ci-flow ci-equiv
 
 # ==================================================================
 # Synthesis
@@ -50,11 +50,11 @@ FORCE:
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,NUM_TERMS=$(NUM_TERMS) $(shell gatesyn --version))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(DESIGN) NUM_TERMS=$(NUM_TERMS) $(shell gatesyn --version))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/rtl_files.txt
-	$(call run,$(BUILD)/synth/synth.log,gatesyn tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/rtl_files.txt $(NUM_TERMS))
+	$(call run,$(BUILD)/synth/synth.log,env SYNTH_TOP=$(DESIGN) gatesyn tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/rtl_files.txt $(NUM_TERMS))
 	@cat $(BUILD)/synth/cells_by_unit.txt
 
 # Total cells for each number of built terms, synthesis only.
@@ -75,7 +75,7 @@ synth-sweep:
 floorplan: $(FLOORPLAN_DEF)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYPNR_ID))
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl,$(LAYPNR_ID))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 	$(call run,$(BUILD)/floorplan/floorplan.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/floorplan.tcl)
@@ -88,6 +88,11 @@ $(BUILD)/place/inputs.sha: $(FLOORPLAN_DEF) FORCE
 $(PLACE_DEF): $(BUILD)/place/inputs.sha
 	$(call run,$(BUILD)/place/place.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/place.tcl)
 	@cat $(BUILD)/place/summary.txt
+
+# Row area and cell density of each floorplan region, from the placed design.
+regions: $(PLACE_DEF)
+	$(call run,$(BUILD)/place/regions.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/regions.tcl)
+	@cat $(BUILD)/place/regions.txt
 
 # ==================================================================
 # Clock tree, routing and ECO
@@ -253,7 +258,7 @@ ci-equiv: $(PLACE_DEF)
 	@tclsh tools/remove_port.tcl scan_out $(BUILD)/place/$(DESIGN).v $(EQUIV_DIR)/in/placed.v
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	@for job in rtl layout; do \
-	    sed -e "s|@PDK_ROOT@|$(PDK_ROOT)|g" tools/equiv_$$job.yaml > $(EQUIV_DIR)/$$job.yaml; done
+	    sed -e "s|@PDK_ROOT@|$(PDK_ROOT)|g" -e "s|'flamingo_dpd'|'$(DESIGN)'|" tools/equiv_$$job.yaml > $(EQUIV_DIR)/$$job.yaml; done
 	$(call run,$(EQUIV_DIR)/rtl.log,sh -c 'cd $(EQUIV_DIR) && eqcheck --config rtl.yaml')
 	@tail -n 1 $(EQUIV_DIR)/rtl.log
 	$(call run,$(EQUIV_DIR)/layout.log,sh -c 'cd $(EQUIV_DIR) && eqcheck --config layout.yaml')

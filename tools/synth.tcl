@@ -2,11 +2,13 @@
 # synth.tcl    Synthesis of flamingo_dpd with gatesyn
 # ------------------------------------------------------------------
 # gatesyn tools/synth.tcl OUT_DIR FILE_LIST [NUM_TERMS], where the RTL's default holds without NUM_TERMS.
+# SYNTH_TOP names the top module, flamingo_dpd unless given.
 
 lassign $argv out_dir file_list num_terms
 if {$out_dir eq "" || $file_list eq ""} {
     error "usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST \[NUM_TERMS\]"
 }
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "flamingo_dpd"}]
 set_thread_count 8
 
 # ==================================================================
@@ -32,9 +34,9 @@ set channel [open $file_list]
 set sources [split [string trim [read $channel]] "\n"]
 close $channel
 if {$num_terms ne ""} {
-    read_rtl -top flamingo_dpd -parameter NUM_TERMS=$num_terms {*}$sources
+    read_rtl -top $top -parameter NUM_TERMS=$num_terms {*}$sources
 } else {
-    read_rtl -top flamingo_dpd {*}$sources
+    read_rtl -top $top {*}$sources
 }
 
 # Units stay apart so that every cell name starts with its unit's instance.
@@ -60,7 +62,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/flamingo_dpd.v
+write_netlist -flat -paths $out_dir/$top.v
 report_results          > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_estimate         > $out_dir/synth_estimate.txt
@@ -70,7 +72,7 @@ report_checks -path_count 20 -group_path_count 20 > $out_dir/synth_paths.txt
 # Cells by unit
 # ==================================================================
 
-set channel [open $out_dir/flamingo_dpd.v]
+set channel [open $out_dir/$top.v]
 set netlist [read $channel]
 close $channel
 set counts {}
