@@ -71,13 +71,15 @@ early: $(PLACE_DEF)
 # ==================================================================
 
 # From the final DEF once there is one, else from the placed DEF.
+PICTURE_OUT ?= doc/layout.png
+
 picture: $(PLACE_DEF)
 	@def=$(FINAL_DEF); [ -f $$def ] || def=$(PLACE_DEF); \
 	echo "picture of $$def"; \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$def PICTURE_PNG=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$def PICTURE_PNG=$(PICTURE_OUT) \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/picture.log; exit 1; }
-	@ls -l doc/layout.png
+	@ls -l $(PICTURE_OUT)
 
 # ==================================================================
 # Model vectors

@@ -93,10 +93,19 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set sized_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set sized_width  [expr {round($aspect * $sized_height / $site_width) * $site_width}]
 
-# The outline was fixed at RTL freeze from the frozen netlist's scan-inserted area, which gave
-# exactly these figures. A later netlist keeps it, and the derivation above is only reported.
-set core_width  1611.84
-set core_height 1239.84
+# Each block's outline was fixed at its RTL freeze from the frozen netlist's scan-inserted area,
+# which gave exactly these figures. A later netlist keeps it, and the derivation above is only
+# reported. A block without an entry takes the derived outline.
+set frozen_cores {
+    flamingo_dpd     {1611.84 1239.84}
+    flamingo_dpd_t6  {1715.04 1319.22}
+}
+if {[dict exists $frozen_cores $design]} {
+    lassign [dict get $frozen_cores $design] core_width core_height
+} else {
+    set core_width  $sized_width
+    set core_height $sized_height
+}
 set core_area   [expr {$core_width * $core_height}]
 puts [format "floorplan: area-sized core %.2f x %.2f um, frozen core %.2f x %.2f um" \
     $sized_width $sized_height $core_width $core_height]
@@ -234,6 +243,19 @@ foreach port {clk_a clk_b} {
     if {$swapped != 1} {
         error "floorplan: $swapped port buffers on $port, expected one"
     }
+}
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+# Only the derivative carries spare cells, for metal-only changes after its release.
+set spare_pitches {
+    flamingo_dpd_t6  150.0
+}
+if {[dict exists $spare_pitches $design]} {
+    set spare_pitch [dict get $spare_pitches $design]
+    source [file join [file dirname [info script]] spares.tcl]
 }
 
 # Clock switch, test muxes, root gates and synchronizer stages stay as the RTL places them.

@@ -2,7 +2,8 @@
 # flow_lib.tcl    Settings and procedures shared by the layout steps
 # ------------------------------------------------------------------
 
-set design       flamingo_dpd
+# The block is flamingo_dpd unless the build names its six-term derivative.
+set design       [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "flamingo_dpd"}]
 set build_dir    $::env(FLOW_BUILD)
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
