@@ -4,11 +4,12 @@
 # Benches and scripts are in tests/, products in $(CHECKS_DIR).
 
 BUILD         ?= build
+DESIGN        ?= flamingo_dpd
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
-CHECK_FINAL  = $(BUILD)/final/flamingo_dpd.v
-CHECK_CTS    = $(BUILD)/cts/flamingo_dpd.v
+CHECK_FINAL  = $(BUILD)/final/$(DESIGN).v
+CHECK_CTS    = $(BUILD)/cts/$(DESIGN).v
 CHECK_TREE   = $(firstword $(wildcard $(CHECK_FINAL) $(CHECK_CTS)))
 CHECK_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -18,9 +19,12 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# The kit's cell models declare 10 ps precision; 1 ps keeps the SDF values whole.
-CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale-override 1ns/1ps
-CHECK_STA = sta -no_init -exit -threads $(CHECK_THREADS)
+# The kit's cell models declare 10 ps precision; 1 ps keeps the SDF values whole. The benches take
+# the netlist's top module from DUT_MODULE, and the scripts from DESIGN in the environment.
+CHECK_SIM    = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale-override 1ns/1ps \
+               -DDUT_MODULE=$(DESIGN)
+CHECK_STA    = DESIGN=$(DESIGN) sta -no_init -exit -threads $(CHECK_THREADS)
+CHECK_PYTHON = DESIGN=$(DESIGN) python3
 
 # OpenSTA writes (min::max) of one corner with no typical value.
 SDF_PICK_slow = max
@@ -29,7 +33,7 @@ SDF_PICK_fast = min
 
 # Netlists come from the final layout when it exists, else from the clock tree step, else as each
 # check states. Only the final netlist has SPEF, and the others take wire-load estimates.
-check_spef = $(if $(filter $(CHECK_FINAL),$(1)),$(wildcard $(BUILD)/final/flamingo_dpd_$(2).spef))
+check_spef = $(if $(filter $(CHECK_FINAL),$(1)),$(wildcard $(BUILD)/final/$(DESIGN)_$(2).spef))
 
 # The simulator matches none of the SRAM checks as OpenSTA writes them, with the Liberty condition on
 # both ports, so the SRAM models would keep their fixed 1.0 ns limits. The SRAM entries are rewritten
@@ -41,7 +45,7 @@ SRAM_SDF_OPTIONS ?=
 define check_sdf
 	NETLIST=$(1) CORNER=$(2) SPEF=$(3) SDF=$(4)/sta.sdf $(CHECK_STA) tests/common/write_sdf.tcl \
 	    > $(4)/sdf.log 2>&1 || { tail -n 20 $(4)/sdf.log; echo "FAIL $(5): no SDF, log $(4)/sdf.log"; exit 1; }; \
-	python3 tests/common/sram_sdf.py $(4)/sta.sdf $(4)/delays.sdf $(CHECK_SRAM_MODELS) $(SRAM_SDF_OPTIONS) \
+	$(CHECK_PYTHON) tests/common/sram_sdf.py $(4)/sta.sdf $(4)/delays.sdf $(CHECK_SRAM_MODELS) $(SRAM_SDF_OPTIONS) \
 	    >> $(4)/sdf.log 2>&1 || { tail -n 5 $(4)/sdf.log; echo "FAIL $(5): SRAM checks not rewritten, log $(4)/sdf.log"; exit 1; }
 endef
 
@@ -73,7 +77,7 @@ checks: check-rate-switch check-scan-shift check-power
 # Rate switch
 # ==================================================================
 
-RATE_SWITCH_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/synth/flamingo_dpd.v)
+RATE_SWITCH_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/synth/$(DESIGN).v)
 RATE_SWITCH_CORNERS ?= slow fast
 
 # The first candidate found is probed: the NAND output stages, else the AND-OR switch and mux2 cell.
@@ -92,7 +96,7 @@ check-rate-switch: $(addprefix check-rate-switch-,$(RATE_SWITCH_CORNERS))
 # flop's window, and RATE_SWITCH_PLUSARGS=+aim_at_sync steps the select into u_a_sync1's window.
 check-rate-switch-%:
 	@dir=$(CHECKS_DIR)/rate_switch/$*; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/rate_switch/switch_probes.py $(RATE_SWITCH_NETLIST) $$dir/probes.vh $(RATE_SWITCH_PROBES) \
+	$(CHECK_PYTHON) tests/rate_switch/switch_probes.py $(RATE_SWITCH_NETLIST) $$dir/probes.vh $(RATE_SWITCH_PROBES) \
 	    > $$dir/probes.log 2>&1 || { cat $$dir/probes.log; echo "FAIL rate_switch $*: probes not found"; exit 1; }; \
 	$(call check_sdf,$(RATE_SWITCH_NETLIST),$*,$(call check_spef,$(RATE_SWITCH_NETLIST),$*),$$dir,rate_switch $*); \
 	$(CHECK_SIM) --top rate_switch_tb -sdf $(SDF_PICK_$*):rate_switch_tb.dut=$$dir/delays.sdf \
@@ -102,7 +106,7 @@ check-rate-switch-%:
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL rate_switch $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,rate_switch $*); \
 	$(call check_timing,$$dir/sim.log,$$dir/timing_checks.tsv,$$dir/timing_checks.txt); \
-	python3 tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log $$dir/timing_checks.txt
+	$(CHECK_PYTHON) tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log $$dir/timing_checks.txt
 
 # ==================================================================
 # Scan shift
@@ -112,7 +116,7 @@ check-rate-switch-%:
 # shifted with unit delays (clock to output of every flop), and a netlist with its tree at both corners.
 # A run fails on any timing-check violation, on standard cells and SRAMs alike. With unit delays the
 # checks keep the models' own limits. SCAN_SHIFT_SPEF gives parasitics to a netlist other than the final.
-SCAN_SHIFT_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/place/flamingo_dpd.v)
+SCAN_SHIFT_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/place/$(DESIGN).v)
 SCAN_SHIFT_RUNS    ?= $(if $(filter $(CHECK_FINAL) $(CHECK_CTS),$(SCAN_SHIFT_NETLIST)),slow fast,unit)
 SCAN_SHIFT_SPEF    ?=
 
@@ -120,10 +124,10 @@ check-scan-shift: $(addprefix check-scan-shift-,$(SCAN_SHIFT_RUNS))
 
 check-scan-shift-%:
 	@dir=$(CHECKS_DIR)/scan_shift/$*; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $$dir > $$dir/trace.log 2>&1 \
+	$(CHECK_PYTHON) tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $$dir > $$dir/trace.log 2>&1 \
 	    || { cat $$dir/trace.log; exit 1; }; \
 	if [ "$*" = unit ]; then \
-	    python3 tests/common/unit_sdf.py $(SCAN_SHIFT_NETLIST) $$dir/delays.sdf > $$dir/sdf.log 2>&1 \
+	    $(CHECK_PYTHON) tests/common/unit_sdf.py $(SCAN_SHIFT_NETLIST) $$dir/delays.sdf > $$dir/sdf.log 2>&1 \
 	        || { cat $$dir/sdf.log; echo "FAIL scan_shift unit: no SDF"; exit 1; }; \
 	    pick=max; \
 	else \
@@ -136,7 +140,7 @@ check-scan-shift-%:
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL scan_shift $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,scan_shift $*); \
 	$(call check_timing,$$dir/sim.log,$$dir/timing_checks.tsv,$$dir/timing_checks.txt); \
-	python3 tests/scan_shift/judge.py $$dir/sim.log $* $(SCAN_SHIFT_NETLIST) $$dir/timing_checks.txt
+	$(CHECK_PYTHON) tests/scan_shift/judge.py $$dir/sim.log $* $(SCAN_SHIFT_NETLIST) $$dir/timing_checks.txt
 
 # ==================================================================
 # Power
@@ -148,7 +152,7 @@ check-scan-shift-%:
 # SPEF the slow one (maximum RC) stands in. Timing checks are on in both windows, and any violation
 # fails the check. The bench locks cfg_clk and obs_clk to clk_a, so that no crossing can drift into
 # a synchronizer's window.
-POWER_NETLIST   ?= $(or $(CHECK_TREE),$(BUILD)/synth/flamingo_dpd.v)
+POWER_NETLIST   ?= $(or $(CHECK_TREE),$(BUILD)/synth/$(DESIGN).v)
 POWER_SPEF      ?= $(or $(call check_spef,$(POWER_NETLIST),typ),$(call check_spef,$(POWER_NETLIST),slow))
 POWER_DELAYS    ?= $(if $(filter $(CHECK_FINAL) $(CHECK_CTS),$(POWER_NETLIST)),sdf,unit)
 POWER_LIMIT_PCT ?= 15
@@ -158,7 +162,7 @@ POWER_FULL_FROM  = 40000000
 check-power:
 	@dir=$(CHECKS_DIR)/power; rm -rf $$dir; mkdir -p $$dir; \
 	if [ "$(POWER_DELAYS)" = unit ]; then \
-	    python3 tests/common/unit_sdf.py $(POWER_NETLIST) $$dir/delays.sdf > $$dir/sdf.log 2>&1 \
+	    $(CHECK_PYTHON) tests/common/unit_sdf.py $(POWER_NETLIST) $$dir/delays.sdf > $$dir/sdf.log 2>&1 \
 	        || { cat $$dir/sdf.log; echo "FAIL power: no SDF"; exit 1; }; \
 	else \
 	    $(call check_sdf,$(POWER_NETLIST),typ,$(POWER_SPEF),$$dir,power); \
@@ -173,13 +177,13 @@ check-power:
 	        || { tail -n 20 $$dir/sim_$$window.log; echo "FAIL power: $$window simulation stopped"; exit 1; }; \
 	    $(call check_annotation,$$dir/sim_$$window.log,power); \
 	    $(call check_timing,$$dir/sim_$$window.log,$$dir/timing_checks_$$window.tsv,$$dir/timing_$$window.txt); \
-	    python3 tests/power/saif_pins.py $(POWER_NETLIST) $$dir/$$window.saif power_tb/dut $$dir/$${window}_pins.saif \
+	    $(CHECK_PYTHON) tests/power/saif_pins.py $(POWER_NETLIST) $$dir/$$window.saif power_tb/dut $$dir/$${window}_pins.saif \
 	        > $$dir/saif_$$window.log 2>&1 || { cat $$dir/saif_$$window.log; echo "FAIL power: $$window activity"; exit 1; }; \
 	    NETLIST=$(POWER_NETLIST) SAIF=$$dir/$${window}_pins.saif SCOPE=power_tb/dut SPEF=$(POWER_SPEF) \
 	        $(CHECK_STA) tests/power/power.tcl > $$dir/power_$$window.txt 2>&1 \
 	        || { tail -n 20 $$dir/power_$$window.txt; echo "FAIL power: $$window report"; exit 1; }; \
 	done; \
-	python3 tests/power/judge.py $$dir $(POWER_LIMIT_PCT) $(POWER_NETLIST) $(POWER_DELAYS)
+	$(CHECK_PYTHON) tests/power/judge.py $$dir $(POWER_LIMIT_PCT) $(POWER_NETLIST) $(POWER_DELAYS)
 
 # ==================================================================
 # Bad inputs
@@ -194,18 +198,18 @@ check-selftest:
 # A bad switch must leave a pulse under 4 ns, far below what the clock cells' rise and fall skew takes
 # off a half period. With the enables cleared by the reset pin, that pulse must follow a rst_core_n
 # assertion. The aimed run steps the select across u_a_sync1's setup window on the good netlist.
-	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
+	@$(CHECK_PYTHON) tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
 	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse [0-3]\.[0-9]+ ns" $(SELFTEST_DIR)/rate_switch.log \
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR) \
 	    RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/bad_switch.v
-	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) rising $(SELFTEST_DIR)/rising_switch.v
+	@$(CHECK_PYTHON) tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) rising $(SELFTEST_DIR)/rising_switch.v
 	@for corner in $(RATE_SWITCH_CORNERS); do \
 	    tests/common/expect_fail.sh "FAIL rate_switch $$corner: shortest pulse [0-3]\.[0-9]+ ns" \
 	        $(SELFTEST_DIR)/rising_$$corner.log \
 	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/rising \
 	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/rising_switch.v || exit 1; \
 	done
-	@python3 tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) reset $(SELFTEST_DIR)/reset_switch.v
+	@$(CHECK_PYTHON) tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) reset $(SELFTEST_DIR)/reset_switch.v
 	@for corner in $(RATE_SWITCH_CORNERS); do \
 	    tests/common/expect_fail.sh \
 	        "FAIL rate_switch $$corner: shortest pulse [0-3]\.[0-9]+ ns at the switch output after a rst_core_n assertion" \
@@ -218,11 +222,11 @@ check-selftest:
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR)/aim RATE_SWITCH_PLUSARGS=+aim_at_sync
 	@grep -q "^    setup u_clocking\.u_core_switch\.u_a_sync1 " $(SELFTEST_DIR)/rate_switch_aim.log \
 	    || { echo "FAIL selftest: no setup violation on u_a_sync1 from the aimed select"; exit 1; }
-	@python3 tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace > /dev/null
+	@$(CHECK_PYTHON) tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace > /dev/null
 	@for fault in sce sync; do \
 	    if [ $$fault = sce ]; then verdict="FAIL scan_shift unit: [0-9]+ faults"; \
 	    else verdict="FAIL scan_shift: [0-9]+ synchronizer flops in chains"; fi; \
-	    python3 tests/scan_shift/make_bad_scan.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
+	    $(CHECK_PYTHON) tests/scan_shift/make_bad_scan.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
 	        $$fault $(SELFTEST_DIR)/bad_scan_$$fault.v || exit 1; \
 	    tests/common/expect_fail.sh "$$verdict" $(SELFTEST_DIR)/scan_shift_$$fault.log \
 	        $(MAKE) --no-print-directory check-scan-shift CHECKS_DIR=$(SELFTEST_DIR)/$$fault \
@@ -236,18 +240,18 @@ check-selftest:
 # window, which the kit's negative SRAM setup places after the clock edge and the flops' negative hold
 # before it, so the simulator sees a capture that met its setup and reports nothing. The clock fault
 # makes a subtree's clock lag its neighbours, which lands data inside the windows. It needs a clock tree.
-	@python3 tests/scan_shift/make_bad_scan.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
+	@$(CHECK_PYTHON) tests/scan_shift/make_bad_scan.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
 	    clock $(SELFTEST_DIR)/bad_scan_clock.v
 	@tests/common/expect_fail.sh "FAIL scan_shift slow: .*[0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
 	    $(SELFTEST_DIR)/scan_shift_clock.log \
 	    $(MAKE) --no-print-directory check-scan-shift-slow CHECKS_DIR=$(SELFTEST_DIR)/clock \
 	    SCAN_SHIFT_NETLIST=$(SELFTEST_DIR)/bad_scan_clock.v \
 	    SCAN_SHIFT_SPEF=$(call check_spef,$(SCAN_SHIFT_NETLIST),slow)
-	@python3 tests/power/make_open_gates.py $(POWER_NETLIST) $(SELFTEST_DIR)/open_gates.v
+	@$(CHECK_PYTHON) tests/power/make_open_gates.py $(POWER_NETLIST) $(SELFTEST_DIR)/open_gates.v
 	@tests/common/expect_fail.sh "FAIL power: idle/full" $(SELFTEST_DIR)/power.log \
 	    $(MAKE) --no-print-directory check-power CHECKS_DIR=$(SELFTEST_DIR) \
 	    POWER_NETLIST=$(SELFTEST_DIR)/open_gates.v POWER_DELAYS=$(POWER_DELAYS) POWER_SPEF=$(POWER_SPEF)
-	@python3 tests/scan_shift/make_bad_scan.py $(POWER_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
+	@$(CHECK_PYTHON) tests/scan_shift/make_bad_scan.py $(POWER_NETLIST) $(SELFTEST_DIR)/trace/chains.tsv \
 	    clock $(SELFTEST_DIR)/power_clock.v
 	@tests/common/expect_fail.sh "FAIL power: [0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
 	    $(SELFTEST_DIR)/power_clock.log \

@@ -23,7 +23,7 @@ T6_MAKE     = $(MAKE) --no-print-directory BUILD=$(T6_DIR) DESIGN=$(T6_DESIGN) N
               SIM_BENCH="$(T6_SRC)/tb/flamingo_dpd_tb_pkg.sv $(T6_SRC)/tb/flamingo_dpd_tb.sv"
 
 .PHONY: t6-src t6-synth t6-floorplan t6-place t6-regions t6-cts t6-route t6 t6-views t6-views-commit t6-early \
-        t6-ci-flow t6-ci-equiv t6-picture t6-signoff
+        t6-ci-flow t6-ci-equiv t6-picture t6-signoff t6-spare-list
 
 # ==================================================================
 # Derivative sources
@@ -98,3 +98,7 @@ t6-views-commit: t6-src
 
 t6-signoff: t6-views
 	signoff run signoff/$(T6_DESIGN).toml
+
+# Spare cell tables of the integration notes, from the final layout.
+t6-spare-list: t6
+	python3 flow/spare_list.py $(T6_DEF) doc/spare_cells_t6.rst
