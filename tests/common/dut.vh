@@ -32,7 +32,12 @@
     wire [31:0] cfg_rdata;
     wire        cfg_irq;
 
-    flamingo_dpd dut (
+    // Top module of the netlist, flamingo_dpd unless DUT_MODULE is defined
+`ifndef DUT_MODULE
+`define DUT_MODULE flamingo_dpd
+`endif
+
+    `DUT_MODULE dut (
         .clk_a         (clk_a),
         .clk_b         (clk_b),
         .obs_clk       (obs_clk),

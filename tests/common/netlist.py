@@ -4,7 +4,11 @@
 """A statement the reader does not know raises NetlistError, so that a
 netlist is never half read."""
 
+import os
 import re
+
+# Top module of the block, flamingo_dpd unless DESIGN names another
+DESIGN = os.environ.get("DESIGN") or "flamingo_dpd"
 
 
 class NetlistError(Exception):
@@ -206,6 +210,13 @@ def read(path):
     if not modules:
         raise NetlistError("no module in %s" % path)
     return modules
+
+
+def top_module(modules, path):
+    """Returns the module named DESIGN, or raises NetlistError."""
+    if DESIGN not in modules:
+        raise NetlistError("no module %s in %s (modules: %s)" % (DESIGN, path, ", ".join(sorted(modules)[:4])))
+    return modules[DESIGN]
 
 
 def find_instance(modules, top, path):

@@ -28,7 +28,10 @@ def main(argv):
         sys.exit("usage: unit_sdf.py NETLIST OUT.sdf")
     if not os.path.isfile(argv[1]):
         sys.exit("FAIL netlist %s not found" % argv[1])
-    top = netlist.read(argv[1])["flamingo_dpd"]
+    try:
+        top = netlist.top_module(netlist.read(argv[1]), argv[1])
+    except netlist.NetlistError as error:
+        sys.exit("FAIL %s" % error)
     cells = []
     for instance in top.instances:
         if FLOP.match(instance.cell):
@@ -40,8 +43,8 @@ def main(argv):
     if not cells:
         sys.exit("FAIL no flip-flop found in %s" % argv[1])
     with open(argv[2], "w") as handle:
-        handle.write("(DELAYFILE\n  (SDFVERSION \"3.0\")\n  (DESIGN \"flamingo_dpd\")\n  (DIVIDER .)\n"
-                     "  (TIMESCALE 1ns)\n")
+        handle.write("(DELAYFILE\n  (SDFVERSION \"3.0\")\n  (DESIGN \"%s\")\n  (DIVIDER .)\n"
+                     "  (TIMESCALE 1ns)\n" % top.name)
         handle.writelines(cells)
         handle.write(")\n")
     print("unit delays on %d flip-flops written to %s" % (len(cells), argv[2]))

@@ -2,7 +2,7 @@
 # write_sdf.tcl    SDF of a netlist at one corner
 # ------------------------------------------------------------------
 # sta -no_init -exit write_sdf.tcl, with NETLIST, CORNER, SDF and
-# optionally SPEF in the environment
+# optionally SPEF and DESIGN (flamingo_dpd unless set) in the environment
 
 source [file join [file dirname [info script]] corner_libs.tcl]
 
@@ -10,6 +10,7 @@ set netlist $::env(NETLIST)
 set corner  $::env(CORNER)
 set sdf     $::env(SDF)
 set spef    [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set design  [expr {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "" ? $::env(DESIGN) : "flamingo_dpd"}]
 
 if {![file exists $netlist]} {
     error "netlist $netlist not found"
@@ -17,7 +18,7 @@ if {![file exists $netlist]} {
 
 read_corner_libs $corner
 read_verilog $netlist
-link_design flamingo_dpd
+link_design $design
 set_port_conditions
 set source [read_parasitics $spef]
 

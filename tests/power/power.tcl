@@ -2,7 +2,7 @@
 # power.tcl    Standard-cell power of one activity window
 # ------------------------------------------------------------------
 # sta -no_init -exit power.tcl, with NETLIST, SAIF, SCOPE and optionally
-# SPEF in the environment
+# SPEF and DESIGN (flamingo_dpd unless set) in the environment
 
 source [file join [file dirname [info script]] .. common corner_libs.tcl]
 
@@ -16,11 +16,12 @@ foreach file [list $::env(NETLIST) $::env(SAIF)] {
         error "$file not found"
     }
 }
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set spef   [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set design [expr {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "" ? $::env(DESIGN) : "flamingo_dpd"}]
 
 read_corner_libs typ
 read_verilog $::env(NETLIST)
-link_design flamingo_dpd
+link_design $design
 set_port_conditions
 set source [read_parasitics $spef]
 

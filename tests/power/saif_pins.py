@@ -62,7 +62,10 @@ def main(argv):
         if not os.path.isfile(name):
             sys.exit("FAIL %s not found" % name)
     header, nets = read_nets(saif, scope)
-    top = netlist.read(path)["flamingo_dpd"]
+    try:
+        top = netlist.top_module(netlist.read(path), path)
+    except netlist.NetlistError as error:
+        sys.exit("FAIL %s" % error)
 
     # Nets joined by assignments share one activity
     alias = {}

@@ -129,9 +129,9 @@ def main(argv):
     if not os.path.isfile(argv[1]):
         fail("netlist %s not found" % argv[1])
     modules = netlist.read(argv[1])
-    if "flamingo_dpd" not in modules or len(modules) != 1:
-        fail("%s is not a flat netlist of flamingo_dpd" % argv[1])
-    instances = {instance.name: instance for instance in modules["flamingo_dpd"].instances}
+    if netlist.DESIGN not in modules or len(modules) != 1:
+        fail("%s is not a flat netlist of %s" % (argv[1], netlist.DESIGN))
+    instances = {instance.name: instance for instance in modules[netlist.DESIGN].instances}
     text = open(argv[1]).read()
 
     if argv[2] == "bypass":

@@ -21,6 +21,10 @@ def main(argv):
     if not os.path.isfile(path):
         sys.exit("FAIL netlist %s not found" % path)
     modules = netlist.read(path)
+    try:
+        top = netlist.top_module(modules, path)
+    except netlist.NetlistError as error:
+        sys.exit("FAIL %s" % error)
     lines = ["// Probe paths in %s" % path]
 
     for request in argv[3:]:
@@ -28,7 +32,7 @@ def main(argv):
         found = None
         for target in targets.split(","):
             instance_path, pin = target.rsplit(".", 1)
-            names = netlist.find_instance(modules, "flamingo_dpd", instance_path)
+            names = netlist.find_instance(modules, top.name, instance_path)
             if names is not None:
                 found = (names, pin)
                 break
@@ -36,7 +40,7 @@ def main(argv):
             sys.exit("FAIL none of %s found in %s" % (targets.replace(",", ", "), path))
         names, pin = found
 
-        module = modules["flamingo_dpd"]
+        module = top
         cell = None
         for instance_name in names:
             instance = next(item for item in module.instances if item.name == instance_name)

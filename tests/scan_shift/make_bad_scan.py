@@ -38,7 +38,10 @@ def cell_position(text, name):
 
 def slow_clock_buffer(path, text, victim):
     """Swaps the cell of a clock buffer above the victim for a delay cell."""
-    top = netlist.read(path)["flamingo_dpd"]
+    try:
+        top = netlist.top_module(netlist.read(path), path)
+    except netlist.NetlistError as error:
+        sys.exit("FAIL %s" % error)
     drivers = {}
     instances = {}
     for instance in top.instances:

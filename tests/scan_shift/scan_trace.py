@@ -48,9 +48,9 @@ def main(argv):
         modules = netlist.read(path)
     except netlist.NetlistError as error:
         fail("netlist not read: %s" % error)
-    if "flamingo_dpd" not in modules:
-        fail("no module flamingo_dpd in %s" % path)
-    top = modules["flamingo_dpd"]
+    if netlist.DESIGN not in modules:
+        fail("no module %s in %s" % (netlist.DESIGN, path))
+    top = modules[netlist.DESIGN]
     for instance in top.instances:
         if instance.cell in modules:
             fail("hierarchical netlist (instance %s of %s); a flat netlist is needed" % (instance.name, instance.cell))
