@@ -92,15 +92,25 @@ vectors:
 # Continuous integration
 # ==================================================================
 
+# Groups separated by -- run side by side, and the steps of a group one after another, so that
+# no two steps write the same build folder at once.
 ci:
 	tests/ci.sh \
 	    "model=python3 model/test_model.py" \
 	    "design=signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff" \
+	    -- \
 	    "clip-design=$(MAKE) --no-print-directory eco-clip-src && signoff run signoff/$(DESIGN)_clip.toml --only lock,design,bench --out $(BUILD)/ci/signoff_clip" \
 	    "four-state=$(MAKE) --no-print-directory sim-x" \
+	    -- \
 	    "flow=$(MAKE) --no-print-directory ci-flow" \
 	    "equiv=$(MAKE) --no-print-directory ci-equiv" \
 	    "early=$(MAKE) --no-print-directory early" \
+	    -- \
+	    "t6-design=$(MAKE) --no-print-directory t6-src && signoff run signoff/$(T6_DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_t6" \
+	    "t6-flow=$(MAKE) --no-print-directory t6-ci-flow" \
+	    "t6-equiv=$(MAKE) --no-print-directory t6-ci-equiv" \
+	    "t6-early=$(MAKE) --no-print-directory t6-early" \
+	    -- \
 	    "mutant-proofs=PROVE_SECONDS=600 $(MAKE) --no-print-directory check-mutants"
 
 clean:

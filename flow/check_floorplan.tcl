@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------
 # CHECK_DEF names the DEF. Every finding is printed, and any one fails the run.
 
+source [file join [file dirname [info script]] flow_lib.tcl]
+
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -51,10 +53,17 @@ set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 # Outline frozen at RTL freeze
-if {abs($core_width - 1611.84) > 0.005 || abs($core_height - 1239.84) > 0.005} {
-    fail [format "core %.2f x %.2f um differs from the frozen 1611.84 x 1239.84 um" $core_width $core_height]
+set block_name [$block getName]
+if {![dict exists $frozen_cores $block_name]} {
+    fail "no frozen outline for $block_name"
 } else {
-    pass "core equals the frozen outline, 1611.84 x 1239.84 um"
+    lassign [dict get $frozen_cores $block_name] frozen_width frozen_height
+    if {abs($core_width - $frozen_width) > 0.005 || abs($core_height - $frozen_height) > 0.005} {
+        fail [format "core %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
+            $core_width $core_height $frozen_width $frozen_height]
+    } else {
+        pass [format "core equals the frozen outline, %.2f x %.2f um" $frozen_width $frozen_height]
+    }
 }
 if {abs($aspect - 1.3) > 0.005} {
     fail [format "core %.2f x %.2f um is %.3f:1, not 1.3:1" $core_width $core_height $aspect]
@@ -443,6 +452,34 @@ foreach inst [$block getInsts] {
 }
 if {$chain_faults == 0 && $unchained == 0} {
     pass "8 chains, one domain each, every scan flip-flop once, scan_en on every SCE"
+}
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+# A block with a spare grid has whole clusters of 13 fixed cells, and no other block has any.
+set spares {}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+_[0-9]+)_[a-z]+[0-9]$} [$inst getName] match cluster]} {
+        dict incr spares $cluster
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr loose
+        }
+    }
+}
+if {[dict exists $spare_pitches $block_name]} {
+    set broken [lmap {cluster count} $spares {if {$count == 13} continue; set cluster}]
+    if {[dict size $spares] == 0} {
+        fail "no spare cells"
+    } elseif {[llength $broken] || $loose} {
+        fail "spare cells: [llength $broken] clusters incomplete, $loose cells not fixed"
+    } else {
+        pass "[dict size $spares] spare clusters of 13 fixed cells"
+    }
+} elseif {[dict size $spares]} {
+    fail "[dict size $spares] spare clusters in a block without a spare grid"
 }
 
 # ==================================================================

@@ -94,12 +94,8 @@ set sized_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_h
 set sized_width  [expr {round($aspect * $sized_height / $site_width) * $site_width}]
 
 # Each block's outline was fixed at its RTL freeze from the frozen netlist's scan-inserted area,
-# which gave exactly these figures. A later netlist keeps it, and the derivation above is only
-# reported. A block without an entry takes the derived outline.
-set frozen_cores {
-    flamingo_dpd     {1611.84 1239.84}
-    flamingo_dpd_t6  {1715.04 1319.22}
-}
+# which gave exactly the figures of frozen_cores. A later netlist keeps it, and the derivation
+# above is only reported. A block without an entry takes the derived outline.
 if {[dict exists $frozen_cores $design]} {
     lassign [dict get $frozen_cores $design] core_width core_height
 } else {
@@ -250,9 +246,6 @@ foreach port {clk_a clk_b} {
 # ==================================================================
 
 # Only the derivative carries spare cells, for metal-only changes after its release.
-set spare_pitches {
-    flamingo_dpd_t6  150.0
-}
 if {[dict exists $spare_pitches $design]} {
     set spare_pitch [dict get $spare_pitches $design]
     source [file join [file dirname [info script]] spares.tcl]

@@ -14,6 +14,16 @@ set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Core outline of each block, fixed at its RTL freeze, and the pitch of the spare-cell grid of
+# the block that has one
+set frozen_cores {
+    flamingo_dpd     {1611.84 1239.84}
+    flamingo_dpd_t6  {1715.04 1319.22}
+}
+set spare_pitches {
+    flamingo_dpd_t6  150.0
+}
+
 # Options and commands that only the layout tool of this build offers.
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
