@@ -15,15 +15,17 @@ T6_DEF     := $(T6_DIR)/final/$(T6_DESIGN).def
 T6_GDS     := $(T6_DIR)/final/$(T6_DESIGN).gds
 T6_VIEWS   := $(T6_DIR)/views/views.done
 
-# The RTL list is read when the sub-make starts, once the copies exist.
+# The RTL list is read when the sub-make starts, once the copies exist. T6_HOLD keeps the sub-make
+# from looking at the built layout's steps again.
 T6_RTL_LIST = $$(ls $(T6_SRC)/rtl/*.v | sort | tr '\n' ' ')
-T6_MAKE     = $(MAKE) --no-print-directory BUILD=$(T6_DIR) DESIGN=$(T6_DESIGN) NUM_TERMS= PICTURE_OUT=doc/layout_t6.png \
+T6_HOLD    ?=
+T6_MAKE     = $(MAKE) --no-print-directory $(T6_HOLD) BUILD=$(T6_DIR) DESIGN=$(T6_DESIGN) NUM_TERMS= PICTURE_OUT=doc/layout_t6.png \
               RTL_FILES="$(T6_RTL_LIST)" \
               SIM_RTL="$$(ls $(T6_SRC)/rtl/*.v | grep -v '/$(T6_DESIGN).v$$' | sort | tr '\n' ' ')$(T6_SRC)/rtl/$(T6_DESIGN).v" \
               SIM_BENCH="$(T6_SRC)/tb/flamingo_dpd_tb_pkg.sv $(T6_SRC)/tb/flamingo_dpd_tb.sv"
 
 .PHONY: t6-src t6-synth t6-floorplan t6-place t6-regions t6-cts t6-route t6 t6-views t6-views-commit t6-early \
-        t6-ci-flow t6-ci-equiv t6-picture t6-signoff t6-spare-list
+        t6-ci-flow t6-ci-equiv t6-picture t6-signoff t6-spare-list t6-checks t6-drc-extra
 
 # ==================================================================
 # Derivative sources
@@ -102,3 +104,22 @@ t6-signoff: t6-views
 # Spare cell tables of the integration notes, from the final layout.
 t6-spare-list: t6
 	python3 flow/spare_list.py $(T6_DEF) doc/spare_cells_t6.rst
+
+# ==================================================================
+# Sign-off and the project's checks on the derivative
+# ==================================================================
+
+# Clock tree, scan shift, power and rate switch on the derivative's layout, four states on its
+# RTL and bench. All of them run, and any failure fails the target.
+T6_CHECKS = check-clock-tree check-scan-shift check-power check-rate-switch sim-x
+
+t6-checks: t6-src
+	@status=0; \
+	for check in $(T6_CHECKS); do \
+	    $(T6_MAKE) -k $$check || { status=1; echo "t6: $$check failed"; }; \
+	done; \
+	exit $$status
+
+# It reads the built GDS and builds nothing, so that it can run beside other parts of make signoff.
+t6-drc-extra:
+	signoff run signoff/$(T6_DESIGN)_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules_t6
