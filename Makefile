@@ -15,41 +15,48 @@ include $(sort $(wildcard tools/*.mk))
 # Sign-off
 # ==================================================================
 
-# Every result from the RTL to the GDS and the views of release 1.0 and of the 1.1 clip ECO on
-# its layout, then the sign-off and the project's own checks of both. The 1.0 sign-off runs beside
-# its extra-rule DRC and the checks of both layouts, then the ECO's sign-off beside its extra-rule
-# DRC, so that two whole sign-off runs never overlap. Each part writes its log to
-# $(BUILD)/make_signoff, all of them run, and any failure fails the target.
+# Every result from the RTL to the GDS and the views of release 1.0, of the 1.1 clip ECO on its
+# layout and of the 2.0 derivative, then the sign-off and the project's own checks of all three.
+# Each phase runs one whole sign-off beside extra-rule DRC runs and checks, so that two whole
+# sign-off runs never overlap. Each part writes its log to $(BUILD)/make_signoff, all of them
+# run, and any failure fails the target.
 SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/checks.mk),check-rate-switch check-scan-shift check-power) \
                  $(if $(wildcard tools/sim.mk),sim-x) \
                  $(if $(wildcard tools/mutants.mk),check-mutants)
 SIGNOFF_LOGS   = $(BUILD)/make_signoff
+SIGNOFF_PARTS  = signoff drc_extra checks clip_checks clip_signoff clip_drc_extra t6_checks t6_signoff t6_drc_extra
 
 # The parts run side by side once the layouts and views are built, so none of them may look at the
 # steps' input hashes again: two makes that rewrite one inputs.sha at once collide.
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(FINAL_GDS) -o $(VIEWS_STAMP) \
-                 -o $(ECO_CLIP_DEF) -o $(ECO_CLIP_GDS) -o $(ECO_CLIP_VIEWS)
+                 -o $(ECO_CLIP_DEF) -o $(ECO_CLIP_GDS) -o $(ECO_CLIP_VIEWS) \
+                 T6_HOLD="-o $(T6_DEF) -o $(T6_GDS) -o $(T6_VIEWS)"
 
 # $(call signoff_part,NAME,COMMAND): runs a part in the background into its log and status file
 define signoff_part
 	{ ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
 endef
 
-signoff: final eco-clip-views
+signoff: final eco-clip-views t6-views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	echo "sign-off of 1.0, its extra-rule DRC and the checks of both layouts, logs in $(SIGNOFF_LOGS)"; \
+	echo "sign-off of 1.0, its extra-rule DRC and the checks of 1.0 and 1.1, logs in $(SIGNOFF_LOGS)"; \
 	$(call signoff_part,signoff,signoff run signoff/$(DESIGN).toml) \
 	$(call signoff_part,drc_extra,$(SIGNOFF_MAKE) drc-extra) \
 	$(call signoff_part,checks,for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) -k $$check || { echo "signoff: $$check failed"; failed=1; }; done; exit $${failed:-0}) \
 	$(call signoff_part,clip_checks,$(SIGNOFF_MAKE) eco-clip-checks) \
 	wait; \
-	echo "sign-off of the clip ECO and its extra-rule DRC"; \
+	echo "sign-off of the clip ECO, its extra-rule DRC and the checks of 2.0"; \
 	$(call signoff_part,clip_signoff,signoff run signoff/$(DESIGN)_clip.toml) \
 	$(call signoff_part,clip_drc_extra,$(SIGNOFF_MAKE) eco-clip-drc-extra) \
+	$(call signoff_part,t6_checks,$(SIGNOFF_MAKE) t6-checks) \
+	wait; \
+	echo "sign-off of 2.0 and its extra-rule DRC"; \
+	$(call signoff_part,t6_signoff,signoff run signoff/$(T6_DESIGN).toml) \
+	$(call signoff_part,t6_drc_extra,$(SIGNOFF_MAKE) t6-drc-extra) \
 	wait; \
 	status=0; \
-	for part in signoff drc_extra checks clip_checks clip_signoff clip_drc_extra; do \
+	for part in $(SIGNOFF_PARTS); do \
 	    echo "=== $$part: $$(grep -E '^SIGNOFF |^PASS |^FAIL |passed, .* failed|: (PASS|FAIL)' $(SIGNOFF_LOGS)/$$part.log | tail -n 12)"; \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" != 0 ]; then status=1; echo "signoff: $$part failed"; fi; \
 	done; \

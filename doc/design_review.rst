@@ -181,3 +181,66 @@ not saturate, a clear that wins over the count in their shared cycle (two
 forms), ``CLIPPED``, ``CLIP_COUNT`` and ``IRQ_EN`` bit 8 each without its
 reset, I or Q ignored, the two bit-8 fields reading 0, the count at the wrong
 address and ``CLIPPED`` missing from ``cfg_irq``.
+
+4 Six-term derivative
+=====================
+
+The plan of the derivative ``flamingo_dpd_t6`` (Specification, section 10)
+was first reviewed with the architecture plan, which gave DR-D1 to DR-D5. A
+second review of the written section 10, against the requirements alone,
+looked at the floorplan against the larger actuator, the clock budget on the
+larger die, hold in the three modes, the spare cells in shift and capture and
+the rebuild of the earlier releases, and gave TR-1 to TR-7. Its review came
+after the first trial layouts of the derivative and before the layout that is
+signed off. Table 3 lists both sets.
+
+.. table:: Table 3. Findings on the derivative
+
+   ===== ============================ ============================================== ======== ============================================== ========================
+   ID    Finding                      Failing case                                   Severity Fix or reason for none                         Covered by
+   ===== ============================ ============================================== ======== ============================================== ========================
+   DR-D1 Clip change written into     the 1.1 build applies the clip patches to      high     ``rtl/``, ``tb/`` and ``eco/clip`` stay as     1.0 and 1.1 sign-offs at
+         the shared RTL breaks the    copies of ``rtl/``, so a clip already in                released; the derivative's sources are built   the head commit with
+         1.1 rebuild                  ``rtl/`` rejects the first hunk, and 1.0                from them plus ``eco/t6``                      views rebuilt equal
+                                      reads ID version 2                                                                                     (S12)
+   DR-D2 Insertion delay has no       1.0 measured 2.680 ns against 2.7 ns, and the  high     stage budget (Table 25), trials on the         R11, ``check-clock-tree``
+         margin on the larger die     larger die adds trunk wire and pulls the root           derivative's placement, core root gates at     on the derivative, S11
+                                      away from the east bank column                          the core root, judged against 2.65 ns          slack and clocks
+   DR-D3 The new locked limits stop   a release commit holds no copy of              medium   each release is rebuilt and signed off at the  ``make signoff`` of the
+         the releases' rebuilds at    ``flamingo_dpd_t6.limits.toml``, so its lock            head commit, which holds its sources           three layouts (S12)
+         their own commits            check fails next to the lock                            unchanged; the README says so
+   DR-D4 The same switch trim will    1.0's 64 routed configurations gave -11 to     medium   trim limited to the path from the pin to the   ``check-rate-switch`` on
+         likely miss again            +23 ps and none 0                                       switch output; on the derivative the ECO       the derivative, slow and
+                                                                                              stage's gate-size trim reached 0 ps at both    fast (R12)
+                                                                                              corners
+   DR-D5 CI would run to about three  the groups ran one after another, near 55      medium   groups of steps run side by side, each group   CI on the release commit
+         times its aim                minutes with the derivative's steps                     on its own build folder                        (README)
+   TR-1  The root-net cut of the      Table 25 moves 69 ps out of the root net and   high     trials on the derivative's placement, and the  R11, S11 clocks,
+         budget has no source         13 ps out of the leaf with no change that               core root gates moved to the core root, which  ``check-clock-tree``
+                                      gives them, and 2.680 + 0.025 ns of trunk               gained 88 ps; the SRAM lead is kept
+                                      wire is over the cap
+   TR-2  Utilization leaves out the   718,771 um2 with the spare cells over          medium   none to the outline: the specification's       floorplan check on the
+         spare cells, and the core    1,364,378 um2 of rows is 52.68%, and the core           utilization counts the function's cells, the   placed design (50% to
+         is rounded down              is 4,336 um2 under the derived sum                      spare cells are stated apart (52.17% without,  60% with spare cells),
+                                                                                              52.68% with them), and the core is rounded to  Tables 23 and 24
+                                                                                              the nearest row and site as in 1.0
+   TR-3  The region table does not    the rows of Table 24 sum to 1,357,438 um2      medium   the table counts site rows, which the halos    ``make t6-regions``
+         add up                       against 1,364,378 um2 of placeable core                 cut outward to the grid; the difference is
+                                                                                              stated, and no spare cluster is in a channel
+   TR-4  Trim knobs after the judged  a test-mux or tree-root change leaves the      medium   trim limited to the path from the pin to the   ``check-rate-switch``,
+         point                        switch output at 4.068 ns, and both pulses              switch output; point and polarity stated       slow and fast (R12)
+                                      reach 4.069 ns only at 0 ps of distortion               (Specification, section 10.7)
+   TR-5  A head rebuild may not       shared flow scripts changed for the            medium   none to the lock (DR-D3); the flow takes       1.0 rebuild identical up
+         reproduce a release          derivative could change 1.0's layout                    each block's settings from tables in           to placement (R10),
+                                                                                              ``flow/flow_lib.tcl``, so 1.0's steps run as   views rebuilt equal in
+                                                                                              before                                         S12
+   TR-6  No pipeline stage decided    0.372 ns of slack with ideal clocks less OCV   medium   decided on the routed layout with propagated   S11 slack
+         before the clock tree        and skew could turn negative                            clocks: sign-off setup slack in mode A at the
+                                                                                              slow corner
+   TR-7  Small errors in the figures  terms of Table 3, the 1.2 cell count, the      low      corrected in section 10                        review of section 10
+                                      size ceiling, section numbers, 7%, the spare
+                                      flops' reason
+   ===== ============================ ============================================== ======== ============================================== ========================
+
+The derivative's bench also runs the planted faults of 1.0 and of the clip
+flag (CR-1 and CR-2, in ``tests/faults/t6_clip_*.patch``) in its sign-off.

@@ -112,9 +112,14 @@ register by ``rst_core_n``.
 
 Release 1.0 lacks ``STATUS`` bit 8, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. In
 release 1.0 these read 0 and ignore writes, and ``ID`` reads 0x44504414.
+Release 2.0, the six-term derivative ``flamingo_dpd_t6``, has the register map
+of release 1.1 with six terms: ``ID`` reads 0x44504426, ``TERMS`` resets to 6,
+and ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < 6. Its ports and
+everything else in this specification are those of release 1.1.
 
-``NUM_TERMS`` is the number of built terms, 4 in this build, and ``TERMS``
-resets to min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
+``NUM_TERMS`` is the number of built terms, 4 in ``flamingo_dpd`` and 6 in
+its derivative ``flamingo_dpd_t6`` (release 2.0), and ``TERMS`` resets to
+min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
 data and clamps them to the range 1 to ``NUM_TERMS``, so a written 0 reads back
 as 1. ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < ``NUM_TERMS``,
 and their other addresses read 0 and ignore writes. Coefficients are 12-bit
@@ -211,7 +216,7 @@ formats are given in the Specification, sections 3.3 and 3.6 to 3.8.
 3.6 Output clipping
 -------------------
 
-Release 1.1 counts the output samples that the rounding stage saturates. A
+Releases 1.1 and 2.0 count the output samples that the rounding stage saturates. A
 sample is clipped when its I part, its Q part or both lie outside the 16-bit
 range before saturation, as the Specification, section 3.2, defines. A result
 that rounds to exactly -32,768 or 32,767 is not clipped.
@@ -334,7 +339,8 @@ sets ``RED_DONE``, both included. A reduction takes
 
    CYCLES = 17,066 + 446·max(E, 8)
 
-which is 23,310 with the four terms of this build. The Specification, section
+which is 23,310 with the four terms of releases 1.0 and 1.1 and 29,108 with the
+six terms of release 2.0. The Specification, section
 9.4, derives the budget and the target of 32,000 cycles for six terms. The
 results are defined in the Specification, sections 3.6 to 3.8.
 

@@ -970,3 +970,253 @@ pin edges keep room for hold buffers.
 Static IR drop must be at most 3% of each rail. The limit applies from the
 block's TopMetal1 supply pins, and the chip's own drop above them is counted in
 the chip's share. The estimate with TopMetal1 straps every 75 um is under 1 mV.
+
+10 Six-term derivative
+======================
+
+10.1 Function and sources
+-------------------------
+
+``flamingo_dpd_t6`` is a derivative block for products that need the six
+terms that the specification plans, terms 0 to 5 of Table 3. It builds them, carries the output clip flag and count of
+release 1.1 in its RTL with those flops on the scan chains, and adds spare
+cells for metal-only changes. Ports, pin edges and pin order, clocks, modes,
+constraints, SRAMs and targets are those of ``flamingo_dpd``. Releases 1.0
+and 1.1 are not changed by it.
+
+The derivative has no RTL of its own. Its sources are copies of ``rtl/`` and
+``tb/``, with the clip patches of ``eco/clip`` and then the patches of
+``eco/t6`` applied, built in the build folder. The second set renames the top
+to ``flamingo_dpd_t6``, sets ``NUM_TERMS`` to 6 and points the testbench at
+the six-term vectors in ``tests/cases/t6``. The adder tree already sums terms
+4 to 7 in its last stage, so six terms need no other change, and the first
+routed layout met the mode A period with propagated clocks without a further
+pipeline stage (run R11). Latency stays at 9 cycles. ``ID`` reads 0x44504426 and ``TERMS``
+resets to 6. The reduction with six active terms takes 29,108 cycles in the
+sign-off bench.
+
+10.2 Size
+---------
+
+Table 22 compares the first synthesis of the derivative with the plan's
+estimates and with release 1.1, before scan insertion.
+
+.. table:: Table 22. Units of the derivative
+
+   =================== ======== ============= ============= ============
+   Unit                Planned  Release 1.1   Derivative    Registers
+   =================== ======== ============= ============= ============
+   Actuator            16,000   17,120        25,552        1,243
+   Accumulation engine 13,000   19,479        22,368        1,663
+   Capture             2,500    3,315         3,298         757
+   Control and port    2,500    1,342         1,616         342
+   Total               34,000   41,285        52,861        4,005
+   =================== ======== ============= ============= ============
+
+The totals include 29 and 27 cells at the top level. Synthesis of the whole
+block moves units that a change does not touch by tens of cells, as the engine
+and capture columns show. The count of 52,932 cells of section 1.2 came from
+the RTL of the first synthesis, before the changes of Table 15 and the
+register-keeping synthesis settings. The two extra terms add 8,432 cells to the actuator, mostly the multipliers
+and coefficient registers of the two new terms, and 2,889 to the engine, whose
+covariance pass accumulates 27 entries instead of 14. The total is 78% of the
+size ceiling of 68,000 cells in the sign-off limits, twice the estimate. The
+520 spare cells of section 10.5 come on top and are not counted as function.
+
+10.3 Outline and regions
+------------------------
+
+The outline is derived as in section 7.1 from the derivative's own
+scan-inserted netlist and was fixed at its RTL freeze (commit fcbdb79). Table
+23 gives the derivation.
+
+.. table:: Table 23. Outline of the derivative
+
+   ======================= ==================== ======================================
+   Item                    Value                Basis
+   ======================= ==================== ======================================
+   Scan flops              3,969                36 more flops stay plain, as in 1.0,
+                                                and the 40 spare flops
+   Standard-cell area      711,731 um2          scan inserted, before placement repair
+   Placeable core          1,368,714 um2        area / 0.52
+   SRAMs and halos         898,137 um2          same columns as 1.0
+   Core                    2.263 mm2            sum, rounded to rows and sites
+   Core outline            1,715.04 x 1,319.22  1.300:1
+   Die                     1,745.76 x 1,349.46  four rows of margin, 2.356 mm2
+   Utilization             52.17%               as defined in section 7.1, without
+                                                the spare cells
+   ======================= ==================== ======================================
+
+The SRAM columns keep their size and their places in the south-west and
+south-east corners, so the whole gain in height goes to the north band. It is
+354 um deep above the record column and 411 um above the bank column, against
+274 and 332 um in 1.0, and the middle between the columns is 556 um wide
+instead of 452. Table 24 gives the rows and the cell density of each region
+after the first placement, from ``make t6-regions``. The row areas count the
+sites of the rows, which the halos cut outward to the site grid, so the four
+regions sum to 1,357,438 um2, 6,940 um2 less than the placeable core of Table
+23. The same count gives 479,638 um2 for 1.0's north band.
+
+.. table:: Table 24. Regions of the derivative
+
+   =============== ============ ============ ========= =======================================
+   Region          Rows (um2)   Cells (um2)  Density   Contents
+   =============== ============ ============ ========= =======================================
+   North band      643,865      358,700      55.7%     actuator, register port
+   Middle          537,540      300,577      55.9%     FIFO, record reader, filter, basis
+                                                       generator, sequencer, clock roots
+   Record channels 23,115       6,113        26.4%     tie cells, buffers and hold buffers
+   Bank channels   152,918      90,575       59.2%     MAC lanes, read registers
+   =============== ============ ============ ========= =======================================
+
+The north band grew by 34% and the actuator by 49%, and the band's density
+stayed at 55.7% (55.9% in 1.0), because the actuator also fills the upper
+middle, as in 1.0. The totals of Table 24 count the placed cells with repair
+buffers and spare cells, and the first placement met setup in mode A with
+0.372 ns to spare before the clock tree.
+
+10.4 Clock tree
+---------------
+
+The derivative's die is about 6% longer each way than 1.0's, and its larger
+actuator moves the sink centroid, and with it the core root, north. Release
+1.0 met the insertion cap of 2.7 ns with 20 ps to spare. The derivative's tree
+is therefore budgeted stage by stage from the stages measured on 1.0, and
+judged against 2.65 ns at the slow corner, so that the cap keeps 50 ps of
+margin. Table 25 gives the stages of 1.0's latest sink, a register of MAC lane
+1, from its sign-off parasitics, and the derivative's budget.
+
+.. table:: Table 25. Core insertion delay by stage, mode A, slow corner
+
+   ================================================= ============= =============
+   Stage                                             1.0 (ns)      Budget (ns)
+   ================================================= ============= =============
+   Pin, port tree buffer and wire to the port buffer 0.191         0.20
+   Port buffer ``sg13g2_buf_8``                      0.144         0.15
+   Switch, two NAND2                                 0.158         0.16
+   Test mux, two NAND2                               0.184         0.19
+   Root net, tree buffers ahead of the root gates    0.369         0.30
+   Root gate ``sg13g2_slgcp_1``                      0.188         0.19
+   Gate buffer                                       0.148         0.15
+   Trunk, eight levels in 1.0                        1.095         1.12
+   Leaf buffer and register clock pin                0.203         0.19
+   Total                                             2.680         2.65
+   ================================================= ============= =============
+
+The trunk is the one stage that grows with the die, by an estimated 25 ps of
+wire, and the root net is the stage with room, since in 1.0 two
+``sg13g2_buf_4`` levels drove the three core root gates from the test mux at
+their centroids. The trunk's growth, 27 ps of rounding up in six other stages
+and the 30 ps of margin come to 82 ps, which the budget takes from the root net
+(69 ps) and the leaf (13 ps). The change that
+recovers it is made before the tree is built: the three core root gates stand
+at the core root beside the test mux rather than at the centroids of their
+sinks, so that the test mux drives them with at most one tree buffer between,
+and each branch starts at the root. A non-default rule on every trunk level
+and ``sg13g2_buf_16`` gate buffers were tried as well. Table 27 gives the
+trials on the derivative's placement, measured on the routed layout with the
+kit's extraction rules (run R11).
+
+.. table:: Table 27. Clock-tree trials, mode A, slow corner
+
+   ========================================== ============ ==========
+   Change                                     Insertion    Skew
+   ========================================== ============ ==========
+   none, 1.0's settings                       2.242 ns     0.336 ns
+   non-default rule on every trunk level      2.245 ns     0.335 ns
+   root-gate buffers ``sg13g2_buf_16``        2.445 ns     0.311 ns
+   both of the above                          2.441 ns     0.318 ns
+   core root gates beside the test mux        2.154 ns     0.371 ns
+   ========================================== ============ ==========
+
+With 1.0's settings the tree builder already drove the root gates through one
+``sg13g2_buf_8`` level and built shorter trunks, which it chose on this
+placement. The larger gate buffer doubles the load of the ``sg13g2_slgcp_1``
+that drives it and slows the engine branch, and the trunk rule gains nothing,
+so only the root-gate placement is used. It gains 88 ps on the same placement.
+The SRAM clock pins keep their lead over the registers that feed them (section
+9.6).
+
+10.5 Spare cells
+----------------
+
+Spare cells allow a later functional change by metal masks alone. They stand
+in clusters on a grid of 150 um over the standard-cell area, so that a
+change anywhere in the logic finds a cluster within about two grid steps. A
+cluster is
+placed at a grid point only where its whole row is free of SRAMs, halos and
+the soft blockages of the record channels, which leaves 40 clusters, none
+of them in the record or bank channels, whose rows are kept for the hold
+buffers of section 9.6. Each
+cluster is one row of the 13 cells of Table 26, 46.56 um wide and 176 um2.
+
+.. table:: Table 26. Cells of one spare cluster
+
+   ========= ===================== ======= ==========================================
+   Cells     Master                Count   Inputs
+   ========= ===================== ======= ==========================================
+   ``tie*``  ``sg13g2_tielo``      3       none; each holds the inputs of the cells
+                                           that follow it in the row
+   ``nand*`` ``sg13g2_nand2_2``    2       tied low
+   ``nor*``  ``sg13g2_nor2_2``     2       tied low
+   ``xor0``  ``sg13g2_xor2_1``     1       tied low
+   ``inv*``  ``sg13g2_inv_2``      2       tied low
+   ``mux0``  ``sg13g2_mux2_1``     1       data and select tied low
+   ``buf0``  ``sg13g2_buf_4``      1       tied low
+   ``flop0`` ``sg13g2_dfrbpq_1``   1       D and RESET_B tied low, CLK on the cfg root
+   ========= ===================== ======= ==========================================
+
+The spare cells are placed in the floorplan, before any logic, as fixed
+cells that no repair may change, and they are counted apart from the
+function. Their outputs are left open. The spare flop is held in reset, so its
+output is 0 in every mode. Its clock pin is on ``cfg_clk_root``, the output of
+the cfg test mux, which runs in every mode. A flop with a tied clock would be an
+unclocked register, and on the core tree the 40 flops would add sinks to the
+tree whose insertion delay is capped at 2.7 ns and balanced across three gated
+branches. The cfg tree has no such cap, and the register port's budget of 22
+ns of a 50 ns period absorbs its longer branches. A change that
+needs a core-domain flop moves the clock pin to the nearest core leaf buffer.
+The spare flops are plain flops, out of the scan chains. In shift and in
+capture they hold 0, so they add no unknown value to a scan pattern. The
+spare cells take 520 cells and 7,040 um2, 1.0% of the function's cell area,
+which puts utilization at 52.68% with them and 52.17% without, both over the
+placeable core of 1,364,378 um2 that the rounded outline leaves. The integration
+notes list every cluster by name and place.
+
+10.6 Scan
+---------
+
+The derivative keeps the eight chains of section 8, stitched by location after
+global placement. The six core chains hold 577 flops each, the observation
+chain 465 and the cfg chain 42, 3,969 scan flops in all. The 19 flops of the
+clip flag and count are scan flops of the core domain, so they are on the
+chains, unlike in release 1.1. The same 36 flops as in 1.0 stay plain, and so
+do the 40 spare flops.
+
+10.7 Rate switch
+----------------
+
+The switch and the test mux are those of 1.0, built from NAND2 stages with
+``sg13g2_buf_8`` port buffers. The netlist simulation of section 5.3 judges
+every high and every low pulse at the switch output, raw, in whole
+picoseconds. With ``clk_a`` running, a high and a low pulse together last one
+period of 8.138 ns, so both reach 4.069 ns only when the rise and fall delays
+from the ``clk_a`` pin to the switch output are equal to within half a
+picosecond, at the slow and at the fast corner at once. The ECO stage trims
+the gate sizes of that path on the routed layout as in 1.0, where the trim
+over eight routed gate configurations stopped 1 ps short. On the derivative
+the trim combines changes whose rise-minus-fall steps differ between the two
+corners and that lie between the pin and the switch output: the gate sizes and
+input pins of the switch, the port buffer and the tree buffer ahead of it, and
+the load that the switch output drives at the test mux. They are routed
+together in one run. The test mux and the wire after it are outside the judged
+path, and the test-mux output is only reported.
+
+10.8 Releases
+-------------
+
+The lock holds one limits file for ``flamingo_dpd`` and one for
+``flamingo_dpd_t6``, and every configuration checks both. A release commit
+older than the derivative holds no copy of the second file, so the releases
+are rebuilt and signed off at the head commit, which holds the sources of 1.0
+and 1.1 unchanged. ``make signoff`` builds and signs off the three layouts.

@@ -97,9 +97,16 @@ proc place_root {names leaves} {
         [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] [llength $leaves]]
 }
 
-# Root gates first: each gate and its buffer go to the centre of the registers they clock.
+# Root gates first: each gate and its buffer go to the centre of the registers they clock. On
+# the derivative the core gates go to the core root, beside the test mux, instead. Its longer
+# branches then start from the root, and the test mux drives the gates with at most one tree
+# buffer in between, where 1.0's gates at their centroids took two levels.
 foreach gate {act rec eng obs} {
-    set leaves [clock_leaves [output_net u_clocking.u_gate_$gate.u_buf X]]
+    if {$gate ne "obs" && [lsearch -exact $gates_at_core_root $design] >= 0} {
+        set leaves [clock_leaves [output_net u_clocking.u_core_test_mux.u_out Y]]
+    } else {
+        set leaves [clock_leaves [output_net u_clocking.u_gate_$gate.u_buf X]]
+    }
     place_root [list u_clocking.u_gate_$gate.u_buf u_clocking.u_gate_$gate.u_icg] $leaves
 }
 

@@ -24,6 +24,9 @@ set spare_pitches {
     flamingo_dpd_t6  150.0
 }
 
+# Blocks whose core root gates stand at the core root rather than at their sinks' centroids
+set gates_at_core_root {flamingo_dpd_t6}
+
 # Options and commands that only the layout tool of this build offers.
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
