@@ -4,7 +4,8 @@
 # Each step reruns only when the content of its inputs changed. A step's inputs.sha holds the
 # hashes of its inputs and is rewritten only when they differ.
 
-# NUM_TERMS overrides the RTL's default number of built terms when it is given.
+# NUM_TERMS overrides the RTL's default number of built terms when it is given. PIN_REFERENCE names
+# the released abstract whose pin places a derivative takes (flow/flow_lib.tcl).
 BUILD        ?= build
 NUM_TERMS    ?=
 FLOW_THREADS ?= 8
@@ -75,7 +76,7 @@ synth-sweep:
 floorplan: $(FLOORPLAN_DEF)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl,$(LAYPNR_ID))
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl $(PIN_REFERENCE),$(LAYPNR_ID))
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 	$(call run,$(BUILD)/floorplan/floorplan.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/floorplan.tcl)

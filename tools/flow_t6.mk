@@ -20,6 +20,7 @@ T6_VIEWS   := $(T6_DIR)/views/views.done
 T6_RTL_LIST = $$(ls $(T6_SRC)/rtl/*.v | sort | tr '\n' ' ')
 T6_HOLD    ?=
 T6_MAKE     = $(MAKE) --no-print-directory $(T6_HOLD) BUILD=$(T6_DIR) DESIGN=$(T6_DESIGN) NUM_TERMS= PICTURE_OUT=doc/layout_t6.png \
+              PIN_REFERENCE=views/flamingo_dpd.lef \
               RTL_FILES="$(T6_RTL_LIST)" \
               SIM_RTL="$$(ls $(T6_SRC)/rtl/*.v | grep -v '/$(T6_DESIGN).v$$' | sort | tr '\n' ' ')$(T6_SRC)/rtl/$(T6_DESIGN).v" \
               SIM_BENCH="$(T6_SRC)/tb/flamingo_dpd_tb_pkg.sv $(T6_SRC)/tb/flamingo_dpd_tb.sv"
