@@ -1047,7 +1047,11 @@ scan-inserted netlist and was fixed at its RTL freeze (commit fcbdb79). Table
                                                 the spare cells
    ======================= ==================== ======================================
 
-The SRAM columns keep their size and their places in the south-west and
+Pins keep the edges and the order of 1.0. Each pin takes its place in 1.0's
+released abstract (``views/flamingo_dpd.lef``), scaled with its edge by
+1,745.76/1,642.56 or 1,349.46/1,270.08 and set on the nearest track, so the
+stream pins stay above their SRAM columns and the observation pins between
+them. The SRAM columns keep their size and their places in the south-west and
 south-east corners, so the whole gain in height goes to the north band. It is
 354 um deep above the record column and 411 um above the bank column, against
 274 and 332 um in 1.0, and the middle between the columns is 556 um wide

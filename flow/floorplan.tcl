@@ -202,16 +202,80 @@ set east_low  [expr {$core_bottom + $bank_column + $halo + 2 * $row_height}]
 set south_low [expr {$core_left + $record_width + $halo}]
 set south_up  [expr {$core_right - $bank_width - $halo}]
 
-set_io_pin_constraint -region left:$west_low-$core_top \
-    -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tready}
-set_io_pin_constraint -region right:$east_low-$core_top \
-    -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tready}
-set_io_pin_constraint -region bottom:$south_low-$south_up \
-    -pin_names {obs_clk rst_obs_n obs_valid obs_lane0[*] obs_lane1[*]}
-set_io_pin_constraint -region top:* \
-    -pin_names {clk_a clk_b cfg_clk scan_clk rst_core_n rst_cfg_n test_mode scan_en scan_in[*] scan_out[*]
-                cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] cfg_irq}
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance [expr {2 * $margin_y}] -min_distance 2 -min_distance_in_tracks
+# A block with a pin reference takes each pin's place from that released abstract, scaled with
+# its edge and set on the nearest track, so that its pin order is the reference's.
+proc reference_pins {lef die_width die_height} {
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text match width height]} {
+        error "floorplan: no SIZE in $lef"
+    }
+    set pins {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^  PIN (\S+)$} $line match name]} {
+            set layer ""
+            set box {}
+            set supply 0
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+            set supply 1
+        } elseif {$layer eq "" && [regexp {^\s+LAYER (\S+) ;} $line match found]} {
+            set layer $found
+        } elseif {$box eq {} && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line match x0 y0 x1 y1]} {
+            set box [list $x0 $y0 $x1 $y1]
+        } elseif {$line eq "  END $name"} {
+            if {!$supply} {
+                if {$box eq {}} {
+                    error "floorplan: pin $name of $lef has no shape"
+                }
+                lassign $box x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2.0}]
+                set y [expr {($y0 + $y1) / 2.0}]
+                if {$x0 < 1.0 || $x1 > $width - 1.0} {
+                    set y [expr {round($y * $die_height / $height / 0.42) * 0.42}]
+                    set x [expr {$x0 < 1.0 ? $x : $die_width - ($width - $x)}]
+                } else {
+                    set x [expr {round($x * $die_width / $width / 0.48) * 0.48}]
+                    set y [expr {$y0 < 1.0 ? $y : $die_height - ($height - $y)}]
+                }
+                lappend pins [list $name $layer $x $y [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            }
+            set name ""
+        }
+    }
+    return $pins
+}
+
+if {[dict exists $pin_references $design]} {
+    set reference [dict get $pin_references $design]
+    set placed 0
+    foreach pin [reference_pins $reference $die_width $die_height] {
+        lassign $pin name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: $reference has pin $name, which $design lacks"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    if {$placed != [llength [lmap bterm [$block getBTerms] {if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue; set bterm}]]} {
+        error "floorplan: $reference places $placed pins of [llength [$block getBTerms]]"
+    }
+    puts "floorplan: $placed pins placed from $reference"
+} else {
+    set_io_pin_constraint -region left:$west_low-$core_top \
+        -pin_names {s_axis_tdata[*] s_axis_tvalid s_axis_tready}
+    set_io_pin_constraint -region right:$east_low-$core_top \
+        -pin_names {m_axis_tdata[*] m_axis_tvalid m_axis_tready}
+    set_io_pin_constraint -region bottom:$south_low-$south_up \
+        -pin_names {obs_clk rst_obs_n obs_valid obs_lane0[*] obs_lane1[*]}
+    set_io_pin_constraint -region top:* \
+        -pin_names {clk_a clk_b cfg_clk scan_clk rst_core_n rst_cfg_n test_mode scan_en scan_in[*] scan_out[*]
+                    cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] cfg_irq}
+    place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance [expr {2 * $margin_y}] -min_distance 2 -min_distance_in_tracks
+}
 
 # ==================================================================
 # Power grid and port buffers

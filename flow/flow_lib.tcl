@@ -24,6 +24,11 @@ set spare_pitches {
     flamingo_dpd_t6  150.0
 }
 
+# Blocks whose pins take the places of a released abstract, scaled with the edges
+set pin_references {
+    flamingo_dpd_t6  views/flamingo_dpd.lef
+}
+
 # Blocks whose core root gates stand at the core root rather than at their sinks' centroids
 set gates_at_core_root {flamingo_dpd_t6}
 
