@@ -241,6 +241,35 @@ if {$misplaced == 0} {
     pass "pins on their edges, on Metal2 to Metal5"
 }
 
+# A block with a pin reference has every pin at the reference's place, scaled with its edge.
+if {[dict exists $pin_references $block_name]} {
+    set reference [dict get $pin_references $block_name]
+    set moved 0
+    set pins [reference_pins $reference [um [$die dx]] [um [$die dy]]]
+    foreach pin $pins {
+        lassign $pin name layer x y
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of $reference is missing"
+            incr moved
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        if {abs($centre_x - $x) > 0.005 || abs($centre_y - $y) > 0.005 || [[$box getTechLayer] getName] ne $layer} {
+            incr moved
+            if {$moved <= 5} {
+                fail [format "pin %s at %.2f %.2f on %s, not at %.2f %.2f on %s as in %s" $name \
+                    $centre_x $centre_y [[$box getTechLayer] getName] $x $y $layer $reference]
+            }
+        }
+    }
+    if {$moved == 0} {
+        pass "[llength $pins] pins at their places in $reference, scaled with the edges"
+    }
+}
+
 # Signal wires stay on Metal5 and below (the DEF's NETS section), and supply shapes stay off
 # TopMetal2.
 set wrong_layers 0

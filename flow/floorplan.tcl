@@ -203,52 +203,7 @@ set south_low [expr {$core_left + $record_width + $halo}]
 set south_up  [expr {$core_right - $bank_width - $halo}]
 
 # A block with a pin reference takes each pin's place from that released abstract, scaled with
-# its edge and set on the nearest track, so that its pin order is the reference's.
-proc reference_pins {lef die_width die_height} {
-    set channel [open $lef]
-    set text [read $channel]
-    close $channel
-    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text match width height]} {
-        error "floorplan: no SIZE in $lef"
-    }
-    set pins {}
-    set name ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^  PIN (\S+)$} $line match name]} {
-            set layer ""
-            set box {}
-            set supply 0
-        } elseif {$name eq ""} {
-            continue
-        } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
-            set supply 1
-        } elseif {$layer eq "" && [regexp {^\s+LAYER (\S+) ;} $line match found]} {
-            set layer $found
-        } elseif {$box eq {} && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line match x0 y0 x1 y1]} {
-            set box [list $x0 $y0 $x1 $y1]
-        } elseif {$line eq "  END $name"} {
-            if {!$supply} {
-                if {$box eq {}} {
-                    error "floorplan: pin $name of $lef has no shape"
-                }
-                lassign $box x0 y0 x1 y1
-                set x [expr {($x0 + $x1) / 2.0}]
-                set y [expr {($y0 + $y1) / 2.0}]
-                if {$x0 < 1.0 || $x1 > $width - 1.0} {
-                    set y [expr {round($y * $die_height / $height / 0.42) * 0.42}]
-                    set x [expr {$x0 < 1.0 ? $x : $die_width - ($width - $x)}]
-                } else {
-                    set x [expr {round($x * $die_width / $width / 0.48) * 0.48}]
-                    set y [expr {$y0 < 1.0 ? $y : $die_height - ($height - $y)}]
-                }
-                lappend pins [list $name $layer $x $y [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-            }
-            set name ""
-        }
-    }
-    return $pins
-}
-
+# its edge and set on the nearest track (reference_pins), so that its pin order is the reference's.
 if {[dict exists $pin_references $design]} {
     set reference [dict get $pin_references $design]
     set placed 0

@@ -36,6 +36,57 @@ set gates_at_core_root {flamingo_dpd_t6}
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
 # ==================================================================
+# Pins of a reference abstract
+# ==================================================================
+
+# Pins of a released abstract as {name layer x y width height}, each centre scaled with its edge
+# to a die of the given size and set on the nearest Metal3 or Metal2 track.
+proc reference_pins {lef die_width die_height} {
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text match width height]} {
+        error "floorplan: no SIZE in $lef"
+    }
+    set pins {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^  PIN (\S+)$} $line match name]} {
+            set layer ""
+            set box {}
+            set supply 0
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+            set supply 1
+        } elseif {$layer eq "" && [regexp {^\s+LAYER (\S+) ;} $line match found]} {
+            set layer $found
+        } elseif {$box eq {} && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line match x0 y0 x1 y1]} {
+            set box [list $x0 $y0 $x1 $y1]
+        } elseif {$line eq "  END $name"} {
+            if {!$supply} {
+                if {$box eq {}} {
+                    error "floorplan: pin $name of $lef has no shape"
+                }
+                lassign $box x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2.0}]
+                set y [expr {($y0 + $y1) / 2.0}]
+                if {$x0 < 1.0 || $x1 > $width - 1.0} {
+                    set y [expr {round($y * $die_height / $height / 0.42) * 0.42}]
+                    set x [expr {$x0 < 1.0 ? $x : $die_width - ($width - $x)}]
+                } else {
+                    set x [expr {round($x * $die_width / $width / 0.48) * 0.48}]
+                    set y [expr {$y0 < 1.0 ? $y : $die_height - ($height - $y)}]
+                }
+                lappend pins [list $name $layer $x $y [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            }
+            set name ""
+        }
+    }
+    return $pins
+}
+
+# ==================================================================
 # Views of the kit
 # ==================================================================
 
