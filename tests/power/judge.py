@@ -51,7 +51,7 @@ def window(directory, name):
         fail("%s window not reported" % name)
 
     report = read("%s/power_%s.txt" % (directory, name))
-    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", report, flags=re.M)
+    unannotated = re.search(r"^POWER unannotated connected pins (\d+)\s*$", report, flags=re.M)
     if not unannotated:
         fail("no activity annotation summary for %s" % name)
     if int(unannotated.group(1)):

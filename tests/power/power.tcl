@@ -39,5 +39,31 @@ set_propagated_clock [all_clocks]
 
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 puts "POWER parasitics $source"
-report_activity_annotation
+# Pins without activity, less the outputs that no net connects, such as those of spare cells:
+# they drive nothing, so the simulator writes nothing for them.
+with_output_to_variable annotation {
+    report_activity_annotation -report_unannotated
+}
+puts $annotation
+if {![regexp -line {^unannotated\s+([0-9]+)\s*$} $annotation match unannotated]} {
+    error "no unannotated count in the annotation report"
+}
+set listed 0
+set open_outputs 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)/([A-Za-z_0-9]+)$} $line match instance port]} {
+        continue
+    }
+    incr listed
+    set pin [get_pins -quiet $instance/$port]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+            && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+        incr open_outputs
+    }
+}
+if {$listed != $unannotated} {
+    error "$unannotated unannotated pins, $listed listed"
+}
+puts "POWER open outputs $open_outputs"
+puts "POWER unannotated connected pins [expr {$unannotated - $open_outputs}]"
 report_power -digits 6
