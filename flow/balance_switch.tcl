@@ -210,7 +210,9 @@ proc balance_add {measure delta {sign 1}} {
 # inputs A and B of a NAND2. The NAND2 gates of the switch and the test-mux gate that loads it
 # may take their other size and swap their inputs, whose capacitances differ. The buffers
 # between the pin and the switch drive long nets, which routing again moved by up to 5 ps, so
-# they are left alone.
+# 1.0 leaves them alone. A block in balance_buffers also sizes them, because their steps
+# between the slow and the fast corner differ from the gates', and each candidate is measured
+# after routing as the gates' are.
 proc balance_sizes {master} {
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
         return {}
@@ -254,10 +256,13 @@ proc balance_groups {} {
             }
         }
     }
+    global design balance_buffers
+    set sized_buffers [expr {[lsearch -exact $balance_buffers $design] >= 0}]
     set groups {}
     dict for {name role} $cells {
         set master [[[$block findInst $name] getMaster] getName]
-        if {![string match sg13g2_nand2_* $master]} {
+        set buffer [expr {$sized_buffers && $role eq "path" && [string match sg13g2_buf_* $master]}]
+        if {![string match sg13g2_nand2_* $master] && !$buffer} {
             continue
         }
         set sizes  [balance_sizes $master]
@@ -347,7 +352,10 @@ proc balance_config {} {
         set inst [$block findInst $name]
         set nets {}
         foreach pin {A B} {
-            lappend nets [[[$inst findITerm $pin] getNet] getName]
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
         }
         dict set config $name [list [[$inst getMaster] getName] $nets]
     }

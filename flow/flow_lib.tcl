@@ -29,6 +29,13 @@ set pin_references {
     flamingo_dpd_t6  views/flamingo_dpd.lef
 }
 
+# Blocks whose scan-input buffers are kept through repair, which may remove a buffer that drives
+# one flop. In 1.0 it removed most of them, and hold buffers took their place at every scan input.
+set keep_scan_buffers {flamingo_dpd_t6}
+
+# Blocks whose clock switch trim also sizes the buffers between the clk_a pin and the switch
+set balance_buffers {flamingo_dpd_t6}
+
 # Blocks whose core root gates stand at the core root rather than at their sinks' centroids
 set gates_at_core_root {flamingo_dpd_t6}
 

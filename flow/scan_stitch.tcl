@@ -199,7 +199,7 @@ proc connect_scan_out {index net} {
 }
 
 proc connect_scan_in {index first} {
-    global block
+    global block design keep_scan_buffers
     set bterm [$block findBTerm "scan_in\[$index\]"]
     set port_net [$bterm getNet]
     if {$port_net eq "NULL"} {
@@ -207,8 +207,12 @@ proc connect_scan_in {index first} {
         $bterm connect $port_net
     }
     set net [odb::dbNet_create $block [$block makeNewNetName]]
-    clamp_into_core [port_buffer scan_in_buffer_$index $port_net $net $bterm]
+    set buffer [port_buffer scan_in_buffer_$index $port_net $net $bterm]
+    clamp_into_core $buffer
     connect_pin $first SCD $net
+    if {[lsearch -exact $keep_scan_buffers $design] >= 0} {
+        $buffer setDoNotTouch 1
+    }
 }
 
 set scan_chain_file $out_dir/scan_chains.tsv
