@@ -234,6 +234,44 @@ proc balance_sizes {master} {
     return $result
 }
 
+# The sizes of SIZES whose footprint, grown from the cell's present place, covers no cell that
+# the detailed placer may not move (a clock gate at the core root, a spare cell). Such a size
+# could not be legalized with the changed cell held in place. Only a block in balance_buffers
+# asks, so the gates of 1.0 keep every size they had.
+proc balance_fitting_sizes {name sizes} {
+    global block balance_fitting
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    set key  [list $name $sizes [$box xMin] [$box yMin]]
+    if {[info exists balance_fitting] && [dict exists $balance_fitting $key]} {
+        return [dict get $balance_fitting $key]
+    }
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set fitting {}
+    foreach master $sizes {
+        set x1 [expr {$x0 + [[[ord::get_db] findMaster $master] getWidth]}]
+        set free 1
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] eq "PLACED"
+                    || [string match sg13g2_fill_* [[$other getMaster] getName]]} {
+                continue
+            }
+            set o [$other getBBox]
+            if {[$o xMin] < $x1 && [$o xMax] > $x0 && [$o yMin] < $y1 && [$o yMax] > $y0} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend fitting $master
+        }
+    }
+    dict set balance_fitting $key $fitting
+    return $fitting
+}
+
 # Groups of exclusive changes, one group for each cell.
 proc balance_groups {} {
     global block balance_switch_hops
@@ -266,6 +304,9 @@ proc balance_groups {} {
             continue
         }
         set sizes  [balance_sizes $master]
+        if {$sized_buffers} {
+            set sizes [balance_fitting_sizes $name $sizes]
+        }
         set options {}
         foreach size $sizes {
             lappend options [list [list size $name $size]]
