@@ -209,10 +209,11 @@ signed off. Table 3 lists both sets.
    DR-D3 The new locked limits stop   a release commit holds no copy of              medium   each release is rebuilt and signed off at the  ``make signoff`` of the
          the releases' rebuilds at    ``flamingo_dpd_t6.limits.toml``, so its lock            head commit, which holds its sources           three layouts (S12)
          their own commits            check fails next to the lock                            unchanged; the README says so
-   DR-D4 The same switch trim will    1.0's 64 routed configurations gave -11 to     medium   trim limited to the path from the pin to the   ``check-rate-switch`` on
-         likely miss again            +23 ps and none 0                                       switch output; on the derivative the ECO       the derivative, slow and
-                                                                                              stage's gate-size trim reached 0 ps at both    fast (R12)
-                                                                                              corners
+   DR-D4 The same switch trim will    1.0's 64 routed configurations gave -11 to     medium   trim extended to the buffers between the pin   ``check-rate-switch`` on
+         likely miss again            +23 ps and none 0                                       and the switch, each candidate routed; best    the derivative, slow and
+                                                                                              0 ps slow and -1 ps fast, so the pulse is      fast (R12, S11): fails,
+                                                                                              missed by 1 ps at the fast corner and stays    listed
+                                                                                              in ``signoff/pending``
    DR-D5 CI would run to about three  the groups ran one after another, near 55      medium   groups of steps run side by side, each group   CI on the release commit
          times its aim                minutes with the derivative's steps                     on its own build folder                        (README)
    TR-1  The root-net cut of the      Table 25 moves 69 ps out of the root net and   high     trials on the derivative's placement, and the  R11, S11 clocks,

@@ -630,7 +630,7 @@ them:
 =============
 
 Release 1.1 adds the output clip flag and count as an ECO on the routed 1.0
-layout (Release Notes, section 1). The ports, pins, outline, supply straps and
+layout (Release Notes, section 2). The ports, pins, outline, supply straps and
 constraints are those of release 1.0, and sections 1 to 7 hold for both
 releases except where this section says otherwise.
 
@@ -700,3 +700,186 @@ in a capture cycle they are unknown sources, which reach ``read_data`` and
 ``irq_level``, unless ``rst_core_n`` clears them first. The scan-shift
 simulation passes through all eight chains on the ECO layout at the slow and
 fast corners.
+
+9 Release 2.0, six-term derivative
+==================================
+
+Release 2.0 is a second block, ``flamingo_dpd_t6``, for products that need the
+six Volterra terms that the specification plans. It carries the clip flag and
+count of release 1.1 in its RTL and spare cells for later metal-only changes.
+Its ports, pin edges and pin order, clocks, modes, constraints and registers
+are those of release 1.1 with ``NUM_TERMS`` = 6, and sections 1 to 8 hold for
+it except where this section says otherwise. Its design is in the
+Flamingo-DPD Specification, section 10. Unless a figure names another run, it
+comes from run S11, the sign-off and the project's checks on the layout of
+release 2.0 (``runs/s11_t6_signoff.rst``).
+
+9.1 Views and names
+-------------------
+
+The LEF macro, the GDS top cell, the netlists' top module and the timing
+models are named ``flamingo_dpd_t6``, so both blocks can stand in one chip
+library. ``make t6`` builds the derivative from the RTL to the GDS and its views
+in ``build/t6``, with the files and sessions of Table 1, and ``make
+t6-views-commit`` copies the LEF, timing models and constraints into
+``views/t6/``, which the derivative's sign-off
+(``signoff/flamingo_dpd_t6.toml``) compares with the next build. The GDS, DEF
+and netlists are in ``build/t6/final`` and ``build/t6/views``.
+
+9.2 Outline, pins and supply
+----------------------------
+
+The die is 1,745.76 by 1,349.46 um (2.356 mm2), with a core of 1,715.04 by
+1,319.22 um inside four rows of margin. The SRAM columns stand in the same
+corners as in 1.0, and the actuator band above them is 80 um deeper. Every
+signal pin is on the edge and layer of Table 3 and in the same order, at its
+1.0 place scaled with its edge (by 1.0628 along the north and south edges and
+1.0625 along the west and east edges) and set on the nearest track. Table 16
+gives the ranges of the pin centres.
+
+.. table:: Table 16. Pin edges of the derivative
+
+   ===== ====== ================================================== ===== ==============================
+   Edge  Layer  Ports                                              Pins  Range of centres (um)
+   ===== ====== ================================================== ===== ==============================
+   West  Metal3 ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,         34    y 1,050.00 to 1,311.66
+                ``s_axis_tready``
+   East  Metal3 ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,         34    y 992.04 to 1,178.52
+                ``m_axis_tready``
+   South Metal2 ``obs_clk``, ``rst_obs_n``, ``obs_valid``,         51    x 480.48 to 578.40
+                ``obs_lane0[23:0]``, ``obs_lane1[23:0]``
+   North Metal2 ``scan_in[7:0]``                                   8     x 32.64 to 39.84
+   North Metal2 the ports of Table 3's 90 north pins               90    x 205.92 to 732.48
+   North Metal2 ``scan_en``                                        1     x 860.16
+   North Metal2 ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]``, 5     x 1,464.96 to 1,471.20
+                ``scan_out[5]``, ``scan_out[7]``
+   ===== ====== ================================================== ===== ==============================
+
+The clock pins lie together on the north edge, ``scan_clk`` at x 584.64 um,
+``cfg_clk`` at x 594.72 um, ``clk_a`` at x 608.16 um and ``clk_b`` at
+x 611.04 um, and ``obs_clk`` lies on the south edge at x 578.40 um. The ranges
+come from the committed abstract ``views/t6/flamingo_dpd_t6.lef``.
+
+The supply pins are TopMetal1 straps every 75 um as in 1.0, 2.2 um wide, at
+the places that the derivative's LEF gives.
+
+9.3 Registers
+-------------
+
+``ID`` reads 0x44504426. ``TERMS`` resets to 6 and takes 1 to 6, and
+``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < 6, at 0x010 to 0x015
+and 0x020 to 0x025. The clip flag, its interrupt enable and ``CLIP_COUNT`` work
+as in release 1.1 (section 8.1). A reduction with six active terms takes
+29,108 core cycles, 237 us in mode A. Step 5 of the bring-up in section 4.2
+writes six coefficients.
+
+9.4 Clocks and timing
+---------------------
+
+The core root gates of the derivative stand at the core root beside the test
+mux, where 1.0's stand at the centroids of their registers (Specification,
+section 10.4). Table 17 gives the figures of the clock tree check.
+
+.. table:: Table 17. Core insertion delay and skew of the derivative
+
+   ====== ======= =============== ========== ======
+   Mode   Corner  Insertion (ns)  Skew (ns)  Run
+   ====== ======= =============== ========== ======
+   A      slow    2.058            0.370      S11
+   B      slow    2.044            0.370      S11
+   A      fast    0.902            0.175      S11
+   B      fast    0.895            0.175      S11
+   ====== ======= =============== ========== ======
+
+The port budgets, the reference pins of the constraints and the timing models
+follow sections 3.3 and 3.4. The sign-off slacks of the derivative are in
+Table 1 of the Release Notes.
+
+9.5 Test
+--------
+
+The derivative has the eight chains of section 5, stitched by its own
+placement. Table 18 gives them.
+
+.. table:: Table 18. Scan chains of the derivative
+
+   ======= ============= ========== ====================
+   Chain   Domain        Flops      Root in shift
+   ======= ============= ========== ====================
+   0 to 5  core          577 each   core test mux
+   6       observation   465        observation test mux
+   7       register port 42         cfg test mux
+   Total                 3,969
+   ======= ============= ========== ====================
+
+The 19 flops of the clip flag and count are scan flops on core chain 3,
+so unlike release 1.1 the derivative has no unknown source in a capture cycle
+from them. The spare flops are plain flops out of the chains and hold 0 in
+shift and capture (section 9.6). The scan-shift simulation passes all-zero,
+all-one and alternating patterns through every chain at the slow and fast
+corners.
+
+9.6 Spare cells
+---------------
+
+The derivative holds 40 spare clusters of 13 cells on a 150 um grid over the
+standard-cell area, 520 cells and 7,040 um2 in all, placed in the floorplan as
+fixed cells that no later step changes. Each cluster has three
+``sg13g2_tielo`` cells, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, an
+``sg13g2_xor2_1``, two ``sg13g2_inv_2``, an ``sg13g2_mux2_1``, an
+``sg13g2_buf_4`` and an ``sg13g2_dfrbpq_1``. Every input is tied low through
+the cluster's tie cells and every output is open, except the flop's clock pin,
+which is on the cfg root (``u_clocking.u_cfg_test_mux.u_out`` output), so that
+the flop is clocked and held in reset in every mode and its output is 0. A
+metal-only change connects a spare cell's pins to the logic in place of the
+tie, and moves a flop's clock pin to a leaf of the branch that it joins and its
+reset to that domain's reset. The spare cells are not counted as function:
+utilization by the specification's definition is 52.17% without them and
+52.68% with them at the floorplan, and 57.4% in the final layout (783,536 um2
+of standard cells over 1,364,378 um2 of rows, run S11), with the spare cells,
+the clock tree and the repair buffers.
+
+.. include:: spare_cells_t6.rst
+
+9.7 Power
+---------
+
+Table 19 gives the derivative's power at the typical corner in mode A, from
+the same windows and stimulus as Table 12.
+
+.. table:: Table 19. Power of the derivative at the typical corner
+
+   ================================================ ========== ========== ========== ===============
+   Condition                                        Cells (mW) SRAMs (mW) Total (mW) Source
+   ================================================ ========== ========== ========== ===============
+   Workload window, stream with capture and         41.45      24.14      65.59      sign-off, S11
+   reduction
+   Full load, stream at full rate with capture and  52.00      25.65      77.65      power check, S11
+   reduction
+   Idle, stream closed, no capture or reduction     4.10       0.00       4.10       power check, S11
+   ================================================ ========== ========== ========== ===============
+
+Idle standard-cell power is 7.9% of full load (4.097 mW of 52.002 mW), within
+the specification's limit of 15%. Of the idle figure, 2.07 mW is in the
+flops, 1.96 mW in the clock network and 0.07 mW in the combinational cells.
+
+9.8 Known limitations
+---------------------
+
+- The shortest raw pulse at the switch output is 4.069 ns at the slow corner
+  and 4.068 ns at the fast corner against 4.069 ns, missed by 1 ps at the fast
+  corner, as on 1.0 and 1.1 at both (``signoff/pending``, runs R12 and S11).
+  The same check also fails at the slow corner on two setup checks of
+  synchronizer flops, ``u_clocking.u_core_switch.u_a_sync1`` (0.104 ns short)
+  and ``u_clocking.u_rst_core.u_stage2`` (0.044 ns short): the check's select
+  and reset phases were chosen on the 1.0 layout, and on the derivative's
+  delays a select change and a core reset fall inside those flops' windows.
+  Both flops sample an asynchronous input, but the check judges every timing
+  check, and its phases were not chosen again for the derivative.
+- The SRAMs are black boxes to LVS and DRC, and every corner's parasitics come
+  from the kit's one nominal set of extraction rules, as for 1.0.
+- The four survivors of the sign-off's mutant check on the derivative are the
+  ones of 1.0, and ``make check-mutants`` answers them on the 1.0 RTL; no
+  proof was run on the derivative's RTL.
+- The extra-rule DRC, the 1.0 and 1.1 rebuilds at the head commit and the
+  derivative's rebuild from a clean checkout are in run S12, not S11.

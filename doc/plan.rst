@@ -1214,7 +1214,10 @@ corners and that lie between the pin and the switch output: the gate sizes and
 input pins of the switch, the port buffer and the tree buffer ahead of it, and
 the load that the switch output drives at the test mux. They are routed
 together in one run. The test mux and the wire after it are outside the judged
-path, and the test-mux output is only reported.
+path, and the test-mux output is only reported. A buffer size is offered only
+where the grown cell covers no fixed or firm cell, such as a core root gate,
+since the changed cell keeps its place while its neighbours make room. Run R12
+gives the result: 0 ps at the slow corner and -1 ps at the fast corner.
 
 10.8 Releases
 -------------

@@ -2,10 +2,118 @@
 Flamingo-DPD Release Notes
 ===========================
 
-1 Release 1.1
+1 Release 2.0
 =============
 
 1.1 Change
+----------
+
+Release 2.0 is a second block, ``flamingo_dpd_t6``, for products that need the
+six Volterra terms that the specification plans, (k, d) = (0,0), (1,0), (2,0),
+(0,1), (1,1) and (2,1). Releases 1.0 and 1.1 build four of them. The
+derivative has the clip flag and count of release 1.1 in its RTL, with its 19
+flops on scan chain 3, and 40 clusters of spare cells for metal-only changes.
+``ID`` reads 0x44504426, ``TERMS`` resets to 6, and the coefficient registers
+of terms 4 and 5 exist (Interface Specification, section 3.1). Its ports, pin
+edges and pin order, clocks, modes, constraints and every target of the
+specification are those of release 1.1; the LEF macro, GDS top cell, netlist
+top and timing models are named ``flamingo_dpd_t6``, so both blocks can stand
+in one chip library (Integration Notes, section 9).
+
+1.2 How it was made
+-------------------
+
+The derivative is built under ``build/t6`` from copies of the released RTL,
+bench and design file, with the clip patches of release 1.1 and the patches of
+``eco/t6/`` applied (top name, ``NUM_TERMS`` = 6, ``ID``, the bench's
+instance). No RTL change was made for timing at six terms: the synthesis
+misses with ideal clocks were removed by placement repair as in 1.0 (run R10),
+and latency stays 9 cycles. It has its own outline (core 1,715.04 by
+1,319.22 um, 1.3:1, 52.17% utilization as the specification defines it, from
+its own scan-inserted netlist at its RTL freeze), floorplan with a recomputed
+region table, clock tree with the core root gates at the core root (run R11),
+eight rebalanced scan chains, layout and switch trim (run R12), and its own
+configuration, ``signoff/flamingo_dpd_t6.toml``, which includes the locked
+limits of the specification and holds the die-area goal of the outline. Its
+pins stand at 1.0's places scaled with the edges. The design is in the
+Specification, section 10, and its review in the Design Review, section 4.
+
+1.3 Figures
+-----------
+
+Table 1 sets release 2.0 against 1.1. The figures of 2.0 come from run S11,
+the sign-off and the project's checks on the layout of the release commit;
+those of 1.1 from run S10.
+
+.. table:: Table 1. Release 2.0 against 1.1
+
+   ======================================= ================ ================
+   Figure                                  1.1              2.0
+   ======================================= ================ ================
+   Volterra terms built                    4                6
+   Setup, ``mode_a``, slow / fast          +0.442 / +2.967  +0.629 / +2.991
+   Setup, ``mode_b``, slow / fast          +5.154 / +6.792  +5.293 / +6.816
+   Setup, ``shift``, slow / fast           +0.951 / +2.652  +1.406 / +2.883
+   Hold, worst mode, slow / fast           +0.245 / +0.093  +0.221 / +0.057
+   Insertion delay, A slow / B slow (ns)   2.684 / 2.665    2.058 / 2.044
+   Skew, slow / fast (ns)                  0.364 / 0.178    0.370 / 0.175
+   Reduction, active terms (cycles)        23,310 (4)       29,108 (6)
+   Idle share of full-load power           7.2%             7.9%
+   Full-load power with SRAMs              60.09 mW         65.59 mW
+   Static IR drop                          0.10%            0.12%
+   Synthesized cells                       41,277           52,853
+   Standard-cell area (um2)                636,105          783,536
+   Die (um)                                1,642.56 x       1,745.76 x
+                                           1,270.08         1,349.46
+   Scan flops, chains                      3,448, 8         3,969, 8
+   Spare cells                             none             520 (7,040 um2)
+   Shortest switch output pulse (ns)       4.068            4.069 / 4.068
+   ======================================= ================ ================
+
+Slack is in nanoseconds, sign-off's, with extracted parasitics and 5% OCV.
+Table 2 lists the derivative's hand-off views.
+
+.. table:: Table 2. Hand-off views of release 2.0
+
+   ============================================ ====================== ==============
+   View                                         Where                  Committed
+   ============================================ ====================== ==============
+   Abstract ``flamingo_dpd_t6.lef``             ``build/t6/views``     ``views/t6/``
+   Timing models, three modes, three corners    ``build/t6/views``     ``views/t6/``
+   Hand-off SDC of each mode                    ``build/t6/views``     ``views/t6/``
+   GDS and DEF                                  ``build/t6/final``     no
+   Netlists, with and without supplies          ``build/t6/views``     no
+   SPEF of each corner                          ``build/t6/views``     no
+   Spare-cell list                              ``doc/``               yes
+   ============================================ ====================== ==============
+
+1.4 Limits
+----------
+
+Release 2.0 is not signed off either. Its sign-off passes with 31 checks
+(run S11), but the rate-switch pulse is missed by 1 ps at the fast corner
+(4.068 ns against 4.069 ns), while the slow corner now reaches 4.069 ns. The
+ECO stage's trim also sized the buffers between the ``clk_a`` pin and the
+switch and routed each configuration it measured (run R12); every routed
+configuration left 1 ps of rise-fall difference at one corner, and the miss
+stands in ``signoff/pending``.
+
+- The rate-switch check also fails at the slow corner on setup checks of two
+  synchronizer flops that sample an asynchronous select and reset; its
+  stimulus phases were chosen on the 1.0 layout and were not chosen again for
+  the derivative (Integration Notes, section 9.8).
+- The mutant check's four survivors are those of 1.0, answered by proofs on
+  the 1.0 RTL only.
+- The spare cells add 7,040 um2 and 40 flop clock pins to the cfg root; their
+  inputs are tied low and their outputs open (Integration Notes, section 9.6).
+- The other limits of release 1.0 (section 3.4) stand, except that the clip
+  logic is on the scan chains and the reduction target is met in the bench
+  with six built and active terms.
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 adds an output clip flag and count to release 1.0. The actuator's
@@ -18,7 +126,7 @@ output samples, and ``ID`` version 2 (Interface Specification, section 3.6).
 Nothing else of the block's function, ports, pins, timing constraints or modes
 changes.
 
-1.2 How it was made
+2.2 How it was made
 -------------------
 
 Release 1.1 is a functional ECO on the routed 1.0 database, as a late change to
@@ -36,14 +144,14 @@ its own sign-off configuration, ``signoff/flamingo_dpd_clip.toml``, with the
 same locked limits, a frozen table on the 1.0 layout and goals of at most 300
 cells added and none moved.
 
-1.3 Figures
+2.3 Figures
 -----------
 
-Table 1 compares the ECO layout with release 1.0. The figures of both come from
+Table 3 compares the ECO layout with release 1.0. The figures of both come from
 the sign-off and the project's checks of run S10, a ``make signoff`` from a
 clean checkout that built both layouts.
 
-.. table:: Table 1. Release 1.1 against 1.0
+.. table:: Table 3. Release 1.1 against 1.0
 
    ======================================= ================ ================
    Figure                                  1.0              1.1
@@ -63,7 +171,7 @@ clean checkout that built both layouts.
 Slack is in nanoseconds, sign-off's, with extracted parasitics and 5% OCV; the
 hold figures of ``shift`` are +0.326 and +0.104 ns on both layouts.
 
-1.4 Limits
+2.4 Limits
 ----------
 
 Release 1.1 is not signed off either. The rate-switch pulse is missed by 1 ps
@@ -73,12 +181,12 @@ so the clip logic is not covered by scan test, and in a capture cycle they are
 unknown sources to a pattern generator. The setup slack of ``mode_a`` falls
 from +0.612 ns to +0.442 ns, on the new count register's increment path, and
 the core insertion delay rises by 4 ps to 2.684 ns, inside
-its 2.7 ns limit. The other limits of release 1.0 (section 2.4) stand.
+its 2.7 ns limit. The other limits of release 1.0 (section 3.4) stand.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``flamingo_dpd`` is the Volterra predistortion actuator and
@@ -90,18 +198,18 @@ a release run of the sign-off on the same layout.
 Release 1.0 is not signed off. The sign-off command passes, but one target of
 the specification is missed by 1 ps and stands in ``signoff/pending``: the
 shortest raw pulse at the clock switch output during a rate switch is 4.068 ns
-against half a ``clk_a`` period, 4.069 ns (section 2.4).
+against half a ``clk_a`` period, 4.069 ns (section 3.4).
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the RTL and its testbench, the constraints of ``mode_a``,
 ``mode_b`` and ``shift``, the flow from synthesis to GDS with its ECO stage,
 the sign-off configuration, the project's own checks and the documents. The
 views that chip integration receives are built by ``make views`` from the
-final layout. Table 2 lists them.
+final layout. Table 4 lists them.
 
-.. table:: Table 2. Hand-off views
+.. table:: Table 4. Hand-off views
 
    ============================================ ====================== ==============
    View                                         Where                  Committed
@@ -119,13 +227,13 @@ final layout. Table 2 lists them.
 The committed views are compared with the ones just built by the sign-off's
 rebuilt check.
 
-2.3 Measured figures
+3.3 Measured figures
 --------------------
 
-Table 3 gives the main figures of run S5. Table 1 of the README sets every
+Table 5 gives the main figures of run S5. Table 1 of the README sets every
 target against its result.
 
-.. table:: Table 3. Figures of run S5
+.. table:: Table 5. Figures of run S5
 
    ========================================== ==========================================
    Figure                                     Value
@@ -144,7 +252,7 @@ target against its result.
    Cells after synthesis                      40,998
    ========================================== ==========================================
 
-2.4 Known limits and open items
+3.4 Known limits and open items
 -------------------------------
 
 - The shortest raw pulse at the switch output is 4.068 ns at the slow and fast
@@ -164,7 +272,7 @@ target against its result.
 - The parasitics of every corner come from the kit's one nominal set of
   extraction rules.
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 From a clean checkout with the installed tools and the kit::

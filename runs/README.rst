@@ -9,9 +9,9 @@ its cause and fix, is in the file named in the last column.
 
 .. table:: Table 1. Runs
 
-   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
    Run    Commit     Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)   Record
-   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
    R1     0c81372    synthesis       -0.863    -86.27    n/a       n/a        n/a   1,357,663    ``r1_first_synthesis.rst``
    R2     76cbe04    placement       +0.376    0.000     -0.391    0.099      n/a   592,256      ``r2_placement.rst``
    R3     78b6b5e    clock tree      +0.396    0.000     +0.100    n/a        n/a   n/a          ``r3_clock_tree.rst``
@@ -34,11 +34,21 @@ its cause and fix, is in the file named in the last column.
    S9     1861c84    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s9_make_signoff_race.rst``
    S10    1cca60b    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s10_release_signoff.rst``
    S10    1cca60b    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s10_release_signoff.rst``
-   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===========================
+   R10    fcbdb79    placement, 2.0  +0.372    0.000     -0.385    n/a        n/a   711,731      ``r10_t6_synthesis_placement.rst``
+   R11    6d32d2e    clock tree, 2.0 +0.248    n/a       n/a       n/a        n/a   n/a          ``r11_t6_clock_tree.rst``
+   R12    c284db6    ECO, 2.0        +0.431    0.000     +0.032    0          0     n/a          ``r12_t6_route_switch.rst``
+   S11    4e5b45b    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s11_t6_signoff.rst``
+   ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
 including macros; from R2 on: placed cells without macros). Slacks up to R4 are
-the layout tool's own, as is R5's; S1, S2 and S5 are sign-off's, with extracted parasitics, as are E1's, of the clip ECO layout, and those of S9 and S10, of both layouts (1.0, then 1.1). Overflow at placement is the
+the layout tool's own, as are R5's and those of the derivative's R10 to R12
+(R10 with ideal clocks, R11 trial E's at global route, R12 the routed
+layout's); S1, S2 and S5 are sign-off's, with extracted parasitics, as are
+E1's, of the clip ECO layout, those of S9 and S10, of both layouts (1.0, then
+1.1), and S11's, of the derivative. R10's area is the derivative's
+scan-inserted standard-cell area before placement, and S11's is sign-off's
+cell area with the spare cells. Overflow at placement is the
 placer's final density overflow; global-route overflow is given from the first
 routed run on. Hold before the clock tree is timed with ideal clocks and is
 repaired after it.

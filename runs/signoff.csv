@@ -35,3 +35,21 @@ flamingo_dpd_clip,setup_slack_ns,0.442003
 flamingo_dpd_clip,synth_cells,41277
 flamingo_dpd_clip,timed_endpoints,27469
 flamingo_dpd_clip,wire_length_um,2.41747e+06
+flamingo_dpd_t6,bench_latency_cycles,9
+flamingo_dpd_t6,bench_load_end_ns,273754
+flamingo_dpd_t6,bench_load_start_ns,11354.5
+flamingo_dpd_t6,bench_reduce_cycles,29108
+flamingo_dpd_t6,bench_sample_cycles,2
+flamingo_dpd_t6,cell_area_um2,783536
+flamingo_dpd_t6,core_area_um2,2.26252e+06
+flamingo_dpd_t6,die_area_um2,2.35583e+06
+flamingo_dpd_t6,excepted_endpoints,858
+flamingo_dpd_t6,exceptions,32
+flamingo_dpd_t6,hold_slack_ns,0.05743
+flamingo_dpd_t6,max_delays_ns,92.828
+flamingo_dpd_t6,period_ns,8.138
+flamingo_dpd_t6,power_mw,65.5867
+flamingo_dpd_t6,setup_slack_ns,0.629303
+flamingo_dpd_t6,synth_cells,52853
+flamingo_dpd_t6,timed_endpoints,31542
+flamingo_dpd_t6,wire_length_um,2.92038e+06
