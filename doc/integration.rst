@@ -878,7 +878,7 @@ flops, 1.96 mW in the clock network and 0.07 mW in the combinational cells.
   check, and its phases were not chosen again for the derivative.
 - The SRAMs are black boxes to LVS and DRC, and every corner's parasitics come
   from the kit's one nominal set of extraction rules, as for 1.0.
-- The four survivors of the sign-off's mutant check on the derivative are the
+- The five survivors of the sign-off's mutant check on the derivative are the
   ones of 1.0, and ``make check-mutants`` answers them on the 1.0 RTL; no
   proof was run on the derivative's RTL.
 - The extra-rule DRC, the 1.0 and 1.1 rebuilds at the head commit and the

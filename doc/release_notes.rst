@@ -42,8 +42,10 @@ Specification, section 10, and its review in the Design Review, section 4.
 -----------
 
 Table 1 sets release 2.0 against 1.1. The figures of 2.0 come from run S11,
-the sign-off and the project's checks on the layout of the release commit;
-those of 1.1 from run S10.
+the sign-off and the project's checks on the layout built at commit 4e5b45b;
+the clean-checkout ``make signoff`` S12 rebuilt that layout byte for byte and
+gave the same figures, and run S13 signed it off at the release commit
+41ff437. Those of 1.1 come from run S10.
 
 .. table:: Table 1. Release 2.0 against 1.1
 
@@ -90,8 +92,8 @@ Table 2 lists the derivative's hand-off views.
 1.4 Limits
 ----------
 
-Release 2.0 is not signed off either. Its sign-off passes with 31 checks
-(run S11), but the rate-switch pulse is missed by 1 ps at the fast corner
+Release 2.0 is not signed off either. Its sign-off passes with 32 checks at
+the release commit (run S13), but the rate-switch pulse is missed by 1 ps at the fast corner
 (4.068 ns against 4.069 ns), while the slow corner now reaches 4.069 ns. The
 ECO stage's trim also sized the buffers between the ``clk_a`` pin and the
 switch and routed each configuration it measured (run R12); every routed
@@ -102,7 +104,7 @@ stands in ``signoff/pending``.
   synchronizer flops that sample an asynchronous select and reset; its
   stimulus phases were chosen on the 1.0 layout and were not chosen again for
   the derivative (Integration Notes, section 9.8).
-- The mutant check's four survivors are those of 1.0, answered by proofs on
+- The mutant check's five survivors are those of 1.0, answered by proofs on
   the 1.0 RTL only.
 - The spare cells add 7,040 um2 and 40 flop clock pins to the cfg root; their
   inputs are tied low and their outputs open (Integration Notes, section 9.6).

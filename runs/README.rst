@@ -38,6 +38,10 @@ its cause and fix, is in the file named in the last column.
    R11    6d32d2e    clock tree, 2.0 +0.248    n/a       n/a       n/a        n/a   n/a          ``r11_t6_clock_tree.rst``
    R12    c284db6    ECO, 2.0        +0.431    0.000     +0.032    0          0     n/a          ``r12_t6_route_switch.rst``
    S11    4e5b45b    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s11_t6_signoff.rst``
+   S12    4e5b45b    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s12_make_signoff_three.rst``
+   S12    4e5b45b    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s12_make_signoff_three.rst``
+   S12    4e5b45b    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s12_make_signoff_three.rst``
+   S13    41ff437    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s12_make_signoff_three.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,

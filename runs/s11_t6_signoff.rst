@@ -48,8 +48,8 @@ The recorded figures (``runs/signoff.csv``) are: 52,853 synthesized cells,
 65.59 mW of full-load power at the typical corner with the SRAMs, a reduction
 of 29,108 core cycles with six active terms, a latency of 9 cycles and one
 sample every 2 cycles. The mutant check caught 28 of 30 drawn mutants and 17
-of 20 in control logic (equivalent ones left out), the bars of 1.0; its
-survivors are the ones of 1.0 that ``make check-mutants`` answers on the 1.0
+of 20 in control logic (equivalent ones left out), the bars of 1.0; its five
+survivors (numbers 22, 28, 96, 98 and 107) are the ones of 1.0 that ``make check-mutants`` answers on the 1.0
 RTL (README, Mutants). The derivative's RTL was not given its own proofs.
 DRC ran without the kit's extra rules, which the main configuration leaves out
 on a design of this size; ``make t6-drc-extra`` runs them in run S12.
