@@ -120,4 +120,12 @@ max    = 14
 figure = "bench_sample_cycles"
 max    = 2.0
 
-# The derivative's outline is fixed at its own RTL freeze from its own netlist; the die-area goal follows it.
+# ------------------------------------------------------------------
+# Outline, fixed at the derivative's RTL freeze
+# ------------------------------------------------------------------
+
+# Die of the 1.3:1 core at 52% utilization (core 1,715.04 x 1,319.22 um, four-row margin)
+[[goal]]
+figure = "die_area_um2"
+min    = 2355600
+max    = 2356000

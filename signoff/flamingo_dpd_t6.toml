@@ -37,16 +37,6 @@ to_ns    = "load_end_ns"
 extra_rules = false
 
 # ==================================================================
-# Outline, fixed at the derivative's RTL freeze
-# ==================================================================
-
-# Die of the 1.3:1 core at 52% utilization (core 1,715.04 x 1,319.22 um, four-row margin)
-[[goal]]
-figure = "die_area_um2"
-min    = 2355600
-max    = 2356000
-
-# ==================================================================
 # Modes
 # ==================================================================
 
