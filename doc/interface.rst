@@ -87,8 +87,8 @@ register by ``rst_core_n``.
    ============= ================== ======= ================== ===================================================
    Address       Name               Access  Reset              Fields
    ============= ================== ======= ================== ===================================================
-   0x000         ``ID``             RO      0x44504424         [31:8] 0x445044, [7:4] version 2
-                                                               (1 in release 1.0), [3:0] ``NUM_TERMS``, 4
+   0x000         ``ID``             RO      0x44504424         [31:8] 0x445044, [7:4] version, 2 in
+                                                               release 1.1, [3:0] ``NUM_TERMS``, 4
    0x001         ``CTRL``           RW      0                  [0] ``STREAM_EN``
    0x002         ``RATE``           mixed   0                  [0] ``RATE_SEL`` RW, [1] ``RATE_REFUSED`` W1C,
                                                                [2] ``ACTIVE_B`` RO
@@ -101,7 +101,8 @@ register by ``rst_core_n``.
    0x007         ``DELAY``          RW      0                  [3:0] ``DELAY0``, [11:8] ``DELAY1``
    0x008         ``LAG``            RO      0                  [6:0] peak lag of the last reduction
    0x009         ``CYCLES``         RO      0                  [31:0] core cycles of the last reduction
-   0x00A         ``CLIP_COUNT``     RO      0                  [15:0] clipped output samples, section 3.6
+   0x00A         ``CLIP_COUNT``     RO      0                  [15:0] clipped output samples, cleared by a
+                                                               read in release 2.1, section 3.6
    0x010 + t     ``COEF_SHADOW[t]`` RW      0x400 for t = 0,   [11:0] real part, [27:16] imaginary part
                                             else 0
    0x020 + t     ``COEF_ACTIVE[t]`` RO      0x400 for t = 0,   same format
@@ -110,16 +111,21 @@ register by ``rst_core_n``.
    0x800-0xFFF   records            RW                         section 3.5
    ============= ================== ======= ================== ===================================================
 
-Release 1.0 lacks ``STATUS`` bit 8, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. In
-release 1.0 these read 0 and ignore writes, and ``ID`` reads 0x44504414.
-Release 2.0, the six-term derivative ``flamingo_dpd_t6``, has the register map
-of release 1.1 with six terms: ``ID`` reads 0x44504426, ``TERMS`` resets to 6,
-and ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < 6. Its ports and
-everything else in this specification are those of release 1.1.
+Table 2 shows release 1.1. Release 1.0 lacks ``STATUS`` bit 8, ``IRQ_EN`` bit
+8 and ``CLIP_COUNT``, which read 0 and ignore writes there. Release 2.0, the
+six-term derivative ``flamingo_dpd_t6``, has the register map of release 1.1
+with six terms: ``TERMS`` resets to 6, and ``COEF_SHADOW[t]`` and
+``COEF_ACTIVE[t]`` exist for t < 6. Release 2.1 is a metal-only revision of
+``flamingo_dpd_t6`` with the same block name, ports and register map, in which
+a read of ``CLIP_COUNT`` also clears the count (section 3.6). The ``ID``
+version is 1 in release 1.0, 2 in releases 1.1 and 2.0 and 3 in release 2.1, so
+``ID`` reads 0x44504414 in 1.0, 0x44504424 in 1.1, 0x44504426 in 2.0 and
+0x44504436 in 2.1. Where no release is named, a statement of this
+specification holds for every release that has the register or bit concerned.
 
 ``NUM_TERMS`` is the number of built terms, 4 in ``flamingo_dpd`` and 6 in
-its derivative ``flamingo_dpd_t6`` (release 2.0), and ``TERMS`` resets to
-min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
+its derivative ``flamingo_dpd_t6`` (releases 2.0 and 2.1), and ``TERMS``
+resets to min(6, ``NUM_TERMS``). A write of ``TERMS`` takes bits 3:0 of the
 data and clamps them to the range 1 to ``NUM_TERMS``, so a written 0 reads back
 as 1. ``COEF_SHADOW[t]`` and ``COEF_ACTIVE[t]`` exist for t < ``NUM_TERMS``,
 and their other addresses read 0 and ignore writes. Coefficients are 12-bit
@@ -147,14 +153,14 @@ the flag stays set.
    5   ``RED_DONE``     W1C    a reduction ended
    6   ``CMD_REFUSED``  W1C    a CAPTURE or REDUCE command was refused
    7   ``SWAP_PENDING`` RO     a SWAP command waits for its copy
-   8   ``CLIPPED``      W1C    an output sample was saturated, section 3.6 (release 1.1)
+   8   ``CLIPPED``      W1C    an output sample was saturated, section 3.6 (not in release 1.0)
    === ================ ====== ========================================================================
 
 ``cfg_irq`` is high while any of ``CAP_DONE``, ``CAP_ERROR``, ``RED_DONE``,
-``CMD_REFUSED`` and ``CLIPPED`` is set together with its ``IRQ_EN`` bit. It is synchronized to
-``cfg_clk``, so it rises a few cycles after the flag is set. After a write that
-clears the last enabled flag, or its enable bit, it is low no later than the
-``cfg_ack`` of the next access.
+``CMD_REFUSED`` and ``CLIPPED`` is set together with its ``IRQ_EN`` bit. It is
+synchronized to ``cfg_clk``, so it rises a few cycles after the flag is set.
+After a write that clears the last enabled flag, or its enable bit, it is low
+no later than the ``cfg_ack`` of the next access.
 
 3.3 Rate
 --------
@@ -216,10 +222,10 @@ formats are given in the Specification, sections 3.3 and 3.6 to 3.8.
 3.6 Output clipping
 -------------------
 
-Releases 1.1 and 2.0 count the output samples that the rounding stage saturates. A
-sample is clipped when its I part, its Q part or both lie outside the 16-bit
-range before saturation, as the Specification, section 3.2, defines. A result
-that rounds to exactly -32,768 or 32,767 is not clipped.
+Releases 1.1, 2.0 and 2.1 count the output samples that the rounding stage
+saturates. A sample is clipped when its I part, its Q part or both lie outside
+the 16-bit range before saturation, as the Specification, section 3.2, defines.
+A result that rounds to exactly -32,768 or 32,767 is not clipped.
 
 Each clipped sample sets ``CLIPPED`` and adds 1 to ``CLIP_COUNT`` once, at the
 core clock edge that writes it into the output FIFO. The actuator pipeline never
@@ -235,27 +241,76 @@ SWAP, where section 7 leaves the set of some samples free, the count of those
 samples is known only once they leave.
 
 A write to ``STATUS`` with bit 8 set clears ``CLIPPED`` and ``CLIP_COUNT``
-together. A write with bit 8 clear leaves both unchanged. When a clipped sample
-is counted in the core cycle in which the clearing write is executed, the clear
-acts first and the sample is then counted, so ``CLIPPED`` stays 1 and
-``CLIP_COUNT`` reads 1. A read of ``CLIP_COUNT`` or ``STATUS`` returns the
-value held in the core cycle in which the read is executed, so a sample counted
-at the end of that cycle is not included. At the port, a read therefore
-returns a count no smaller than the count when ``cfg_req`` rose and no larger
-than the count when ``cfg_ack`` rose, unless ``rst_core_n`` is asserted during
-the access (section 6).
+together. A write with bit 8 clear leaves both unchanged, and a ``STATUS``
+write that clears every flag at once, such as 0xFFFFFFFF, also clears
+``CLIP_COUNT``. When a clipped sample is counted in the core cycle in which the
+clearing write is executed, the clear acts first and the sample is then
+counted, so ``CLIPPED`` stays 1 and ``CLIP_COUNT`` reads 1.
 
-The count is read and cleared by two accesses, so samples counted between the
-read and the clearing write are lost to software that sums the counts. A
-``STATUS`` write that clears every flag at once, such as 0xFFFFFFFF, also
-clears ``CLIP_COUNT``.
+A read of ``CLIP_COUNT`` or ``STATUS`` returns the value held in the core cycle
+in which the read is executed, so a sample counted at the end of that cycle is
+not included. That cycle lies between the rise of ``cfg_req`` and the rise of
+``cfg_ack``. At the port a read therefore returns a count no smaller than the
+count when ``cfg_req`` rose, unless ``rst_core_n`` is asserted during the
+access. In releases 1.1 and 2.0 the read changes nothing, and the value is also
+no larger than the count when ``cfg_ack`` rose. There the count is read and
+cleared by two accesses, so samples counted between the read and the clearing
+write are lost to software that sums the counts.
+
+In release 2.1 a read at address 0x00A also clears the count, at the end of
+the core cycle in which it is executed. A sample counted in that cycle is
+counted after the clear, so the read does not include it and ``CLIP_COUNT``
+then reads 1. A read while the count is 0xFFFF returns 0xFFFF and clears it,
+and counting resumes. The read leaves ``CLIPPED`` set until its W1C write, and
+``cfg_irq`` with it. The value returned and the count when ``cfg_ack`` rose
+add up to the count when ``cfg_req`` rose plus the samples counted in between,
+unless a clipped sample meets a count of 0xFFFF or ``rst_core_n`` is asserted
+during the access.
+
+Besides the ``STATUS`` write above, only a read executed at exactly 0x00A
+clears the count in release 2.1. The address is decoded on all twelve bits, and
+the other addresses whose bits 7:0 are 0x0A leave the count unchanged: 0x10A,
+0x20A and 0x30A, which read 0, and 0x40A, 0x50A and so on up to 0xF0A in the
+bank and record windows, which return a bank entry or a record word. A write to
+0x00A is ignored and leaves the count unchanged as well.
+
+Software on release 2.1 therefore reads ``CLIP_COUNT`` alone and adds up the
+values. Accesses are executed one at a time in the order issued (section 2), so
+the sum of the values read and the count left equals the number of clipped
+samples counted since the last clear by a ``STATUS`` write or ``rst_core_n``.
+No sample is lost, as long as no clipped sample meets a count of 0xFFFF and no
+read is cut by ``rst_cfg_n`` as described below.
 
 ``rst_core_n`` clears ``CLIPPED``, ``IRQ_EN`` bit 8 and ``CLIP_COUNT``. Samples
-inside the actuator when it is asserted are lost. Those already written into the
-output FIFO were counted and are cleared with the count, and the others are
-never counted. ``rst_cfg_n`` and ``rst_obs_n`` leave all three
-unchanged. During ``rst_cfg_n`` ``cfg_irq`` is low, and after it ends
-``cfg_irq`` follows ``CLIPPED`` and its enable again.
+inside the actuator when it is asserted are lost. Those already written into
+the output FIFO were counted and are cleared with the count, and the others are
+never counted. A ``CLIP_COUNT`` read in progress when ``rst_core_n`` is
+asserted ends as section 6 states for every access. If its ``cfg_ack`` is
+already on its way, it returns the count held in the core cycle in which it was
+executed. Otherwise it is executed after the reset, ahead of any other access
+and while the stream is still closed, and returns 0. The count is 0 after the
+reset in both cases. ``rst_obs_n`` leaves all three unchanged, and a read in
+progress completes normally.
+
+``rst_cfg_n`` leaves all three unchanged, except for a ``CLIP_COUNT`` read in
+release 2.1. When ``rst_cfg_n`` is asserted at any time from the rise of the
+read's ``cfg_req`` until the ``cfg_clk`` edge at which the host samples its
+``cfg_ack`` high, the host sees no ``cfg_ack`` for the read. The read is then
+either not executed, and the count is unchanged, or executed once, and the
+count is cleared without being returned. Either outcome is correct in this
+window and only there. The window starts with ``cfg_req`` because
+``rst_cfg_n`` reaches the core through a two-stage synchronizer, so the core
+can still execute the read after the assertion. It ends only when the host has
+sampled ``cfg_ack``, because ``rst_cfg_n`` clears ``cfg_ack`` at once. A read
+that is executed clears the count at the end of a core cycle after the
+rise of ``cfg_req`` and no later than the third rising edge of the core clock
+after the assertion, and the samples counted in that cycle and later stay in
+the count. Software that sums the reads loses the count that such a read
+cleared. In releases 1.1 and 2.0 the read leaves the count unchanged in either
+case.
+
+During ``rst_cfg_n`` ``cfg_irq`` is low, and after it ends ``cfg_irq`` follows
+``CLIPPED`` and its enable again.
 
 4 Stream
 ========
@@ -340,7 +395,7 @@ sets ``RED_DONE``, both included. A reduction takes
    CYCLES = 17,066 + 446·max(E, 8)
 
 which is 23,310 with the four terms of releases 1.0 and 1.1 and 29,108 with the
-six terms of release 2.0. The Specification, section
+six terms of releases 2.0 and 2.1. The Specification, section
 9.4, derives the budget and the target of 32,000 cycles for six terms. The
 results are defined in the Specification, sections 3.6 to 3.8.
 
@@ -350,24 +405,33 @@ results are defined in the Specification, sections 3.6 to 3.8.
 Each reset input is asserted asynchronously and may be asserted alone or with
 the others and released in any order. Each must be held low for at least
 300 ns. No port accepts a transfer while the logic behind it is in reset. Table
-5 gives what each reset alone does as seen at the ports.
+5 gives what each reset alone does as seen at the ports, with the releases to
+which each row applies.
 
 .. table:: Table 5. Resets at the ports
 
-   ============== ===================================================== ==========================================
-   Reset          While asserted                                        After release
-   ============== ===================================================== ==========================================
-   ``rst_core_n`` ``s_axis_tready`` and ``m_axis_tvalid`` low, samples  registers at reset values, ``STREAM_EN``
-                  inside are lost, a running capture or reduction is    0, so the stream stays closed, core on
-                  abandoned without a flag, register accesses wait      ``clk_a``, records and banks keep their
-                                                                        contents, ``CLIPPED``, ``IRQ_EN`` bit 8
-                                                                        and ``CLIP_COUNT`` 0 (release 1.1)
-   ``rst_obs_n``  observation words ignored, a running capture ends     a following capture records normally
-                  with ``CAP_ERROR``, stream and registers unaffected
-   ``rst_cfg_n``  ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally
-                  host keeps ``cfg_req`` low, core, ``RATE_SEL`` and
-                  stream unaffected
-   ============== ===================================================== ==========================================
+   ============== ============= ===================================================== ==========================================
+   Reset          Release       While asserted                                        After release
+   ============== ============= ===================================================== ==========================================
+   ``rst_core_n`` all           ``s_axis_tready`` and ``m_axis_tvalid`` low, samples  registers at reset values, ``STREAM_EN``
+                                inside are lost, a running capture or reduction is    0, so the stream stays closed, core on
+                                abandoned without a flag, register accesses wait      ``clk_a``, records and banks keep their
+                                                                                      contents, ``CLIPPED``, ``IRQ_EN`` bit 8
+                                                                                      and ``CLIP_COUNT`` 0 (not in 1.0)
+   ``rst_core_n`` 1.1, 2.0, 2.1 a ``CLIP_COUNT`` read in progress returns the count   ``CLIP_COUNT`` 0, and a ``CLIP_COUNT``
+                                held when it was executed if its ``cfg_ack`` is       read that waited returns 0
+                                already on its way, and waits otherwise
+   ``rst_obs_n``  all           observation words ignored, a running capture ends     a following capture records normally
+                                with ``CAP_ERROR``, stream and registers unaffected
+   ``rst_obs_n``  1.1, 2.0, 2.1 a ``CLIP_COUNT`` read in progress completes normally  ``CLIP_COUNT`` unchanged
+   ``rst_cfg_n``  all           ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low, the   accesses complete normally
+                                host keeps ``cfg_req`` low, core, ``RATE_SEL`` and
+                                stream unaffected
+   ``rst_cfg_n``  1.1, 2.0      a ``CLIP_COUNT`` read in progress gets no ``cfg_ack`` ``CLIP_COUNT`` unchanged
+   ``rst_cfg_n``  2.1           a ``CLIP_COUNT`` read in progress gets no ``cfg_ack`` ``CLIP_COUNT`` unchanged or cleared by the
+                                and is executed once or not at all, in the window of  read, either outcome correct
+                                section 3.6
+   ============== ============= ===================================================== ==========================================
 
 After ``rst_obs_n`` is released, a capture records no lane pair sampled before
 the seventh rising edge of ``obs_clk``. The observation reset synchronizer takes
@@ -384,53 +448,73 @@ executed again after the reset ends, as one that waited. A record write
 executed before the reset stays in the SRAM and is written again.
 
 An access in progress when ``rst_cfg_n`` is asserted is executed once or not at
-all, and the host repeats it after the reset if it needs the result. An access
-whose ``cfg_req`` rises in the first ``cfg_clk`` cycle after any reset is
-released completes normally.
+all, and the host repeats it after the reset if it needs the result. Of the
+reads, only a ``CLIP_COUNT`` read in release 2.1 changes a register when it is
+executed, and section 3.6 gives its outcome. An access whose ``cfg_req`` rises
+in the first ``cfg_clk`` cycle after any reset is released completes normally.
 
 7 Concurrent requests
 =====================
 
 Table 6 gives the outcome wherever two requests can meet on one address or
-resource. Where the order is free, the table says so.
+resource, with the releases to which each row applies. Where the order is
+free, the table says so.
 
 .. table:: Table 6. Concurrent requests
 
-   ============================================= ======================================================================
-   Case                                          Outcome
-   ============================================= ======================================================================
-   Bank access while ``RED_BUSY`` is 1           waits without ``cfg_ack`` and completes after the reduction ends, a
-                                                 read returning the final value and a write being ignored
-   Bank access while ``CAP_BUSY`` is 1           completes at once
-   Record access while ``CAP_BUSY`` or           waits without ``cfg_ack`` and completes after both are 0
+   ============================================= ============= ======================================================================
+   Case                                          Release       Outcome
+   ============================================= ============= ======================================================================
+   Bank access while ``RED_BUSY`` is 1           all           waits without ``cfg_ack`` and completes after the reduction ends, a
+                                                               read returning the final value and a write being ignored
+   Bank access while ``CAP_BUSY`` is 1           all           completes at once
+   Record access while ``CAP_BUSY`` or           all           waits without ``cfg_ack`` and completes after both are 0
    ``RED_BUSY`` is 1
-   ``COEF_SHADOW`` or ``TERMS`` write while      no change on ``m_axis`` until SWAP
+   ``COEF_SHADOW`` or ``TERMS`` write while      all           no change on ``m_axis`` until SWAP
    streaming
-   SWAP while streaming                          one switch point in the output stream. Outputs taken before the
-                                                 SWAP write's ``cfg_req`` rose use the old set, and samples
-                                                 accepted after its ``cfg_ack`` use the new set. For the samples
-                                                 in between the order is free.
-   CAPTURE or REDUCE while ``CAP_BUSY`` or       refused, ``CMD_REFUSED`` set, nothing else changes
+   SWAP while streaming                          all           one switch point in the output stream. Outputs taken before the
+                                                               SWAP write's ``cfg_req`` rose use the old set, and samples
+                                                               accepted after its ``cfg_ack`` use the new set. For the samples
+                                                               in between the order is free.
+   CAPTURE or REDUCE while ``CAP_BUSY`` or       all           refused, ``CMD_REFUSED`` set, nothing else changes
    ``RED_BUSY`` is 1
-   CAPTURE and REDUCE in one write               the capture starts and the REDUCE is refused
-   SWAP with CAPTURE or REDUCE in one write      the SWAP acts first
-   ``RATE`` write that changes ``RATE_SEL``      refused, ``RATE_REFUSED`` set, ``RATE_SEL`` unchanged
+   CAPTURE and REDUCE in one write               all           the capture starts and the REDUCE is refused
+   SWAP with CAPTURE or REDUCE in one write      all           the SWAP acts first
+   ``RATE`` write that changes ``RATE_SEL``      all           refused, ``RATE_REFUSED`` set, ``RATE_SEL`` unchanged
    while ``STREAM_EN`` is 1 or ``ACT_IDLE`` is 0
-   Register access during ``rst_core_n`` or      waits, section 6
+   Register access during ``rst_core_n`` or      all           waits, section 6
    ``rst_cfg_n``
-   Register access during a rate switch          waits until the core clock runs again. The ``cfg_ack`` of the
-                                                 ``RATE`` write itself comes before the switch completes.
-   Rate switch during a reduction                the reduction pauses while the clock is switched, and its results
-                                                 and ``CYCLES`` are unchanged
-   Flag set and cleared in one cycle             the flag stays set
-   ``TERMS`` or ``DELAY`` write during a         affects the next reduction only
+   Register access during a rate switch          all           waits until the core clock runs again. The ``cfg_ack`` of the
+                                                               ``RATE`` write itself comes before the switch completes.
+   Rate switch during a reduction                all           the reduction pauses while the clock is switched, and its results
+                                                               and ``CYCLES`` are unchanged
+   Flag set and cleared in one cycle             all           the flag stays set
+   ``TERMS`` or ``DELAY`` write during a         all           affects the next reduction only
    reduction
-   ``rst_obs_n`` during a capture                ``CAP_ERROR``, section 5.1
-   Clipped sample counted in the cycle in which  the clear acts first, so ``CLIPPED`` stays 1 and ``CLIP_COUNT`` is
-   a write clears ``CLIPPED``                    1, section 3.6
-   Clipped sample while ``CLIP_COUNT`` is 0xFFFF ``CLIP_COUNT`` stays 0xFFFF and ``CLIPPED`` stays 1
-   ``CLIP_COUNT`` read in the core cycle in      returns the count before the sample
+   ``rst_obs_n`` during a capture                all           ``CAP_ERROR``, section 5.1
+   Clipped sample counted in the cycle in which  1.1, 2.0, 2.1 the clear acts first, so ``CLIPPED`` stays 1 and ``CLIP_COUNT`` is
+   a write clears ``CLIPPED``                                  1, section 3.6
+   Clipped sample while ``CLIP_COUNT`` is 0xFFFF 1.1, 2.0, 2.1 ``CLIP_COUNT`` stays 0xFFFF and ``CLIPPED`` stays 1
+   ``CLIP_COUNT`` read in the core cycle in      1.1, 2.0      returns the count before the sample, and the count then includes it
    which a clipped sample is counted
-   ``rst_core_n`` while clipped samples are in   ``CLIPPED`` and ``CLIP_COUNT`` cleared, samples not yet counted are
-   flight                                        lost and never counted
-   ============================================= ======================================================================
+   ``CLIP_COUNT`` read in the core cycle in      2.1           returns the count before the sample and clears the count, which then
+   which a clipped sample is counted                           reads 1, section 3.6
+   ``CLIP_COUNT`` read while it is 0xFFFF        1.1, 2.0      returns 0xFFFF, and the count stays 0xFFFF
+   ``CLIP_COUNT`` read while it is 0xFFFF        2.1           returns 0xFFFF and clears the count, and counting resumes
+   ``CLIP_COUNT`` read while ``CLIPPED`` is 1    2.1           ``CLIPPED`` and ``cfg_irq`` unchanged until the W1C write of
+                                                               ``CLIPPED``
+   ``CLIP_COUNT`` read and ``STATUS`` write with 1.1, 2.0, 2.1 executed one at a time in the order issued (section 2), never in one
+   bit 8 set                                                   core cycle, each acting as it does alone
+   Read at an address other than 0x00A, such as  1.1, 2.0, 2.1 ``CLIP_COUNT`` unchanged
+   0x10A to 0x30A, 0x40A or 0x80A
+   Write to 0x00A                                1.1, 2.0, 2.1 ignored, ``CLIP_COUNT`` unchanged
+   ``CLIP_COUNT`` read in progress when          1.1, 2.0      no ``cfg_ack``, ``CLIP_COUNT`` unchanged
+   ``rst_cfg_n`` is asserted
+   ``CLIP_COUNT`` read in progress when          2.1           no ``cfg_ack``, ``CLIP_COUNT`` unchanged or cleared by the read in the
+   ``rst_cfg_n`` is asserted                                   window of section 3.6, either outcome correct
+   ``CLIP_COUNT`` read in progress when          1.1, 2.0, 2.1 returns the count held when it was executed if its ``cfg_ack`` is on
+   ``rst_core_n`` is asserted                                  its way, and 0 otherwise (section 3.6), ``CLIP_COUNT`` 0 after the
+                                                               reset
+   ``rst_core_n`` while clipped samples are in   1.1, 2.0, 2.1 ``CLIPPED`` and ``CLIP_COUNT`` cleared, samples not yet counted are
+   flight                                                      lost and never counted
+   ============================================= ============= ======================================================================
