@@ -37,6 +37,10 @@ CORR_PAIRS       = 128
 COV_PAIRS        = 446
 COV_BASE         = 128
 
+STATUS_ADDRESS     = 0x004
+CLIP_COUNT_ADDRESS = 0x00A
+CLIPPED_BIT        = 8
+
 
 # ==================================================================
 # Fixed-point helpers
@@ -184,10 +188,14 @@ def actuator_sample(history, coefficients, terms):
 
 
 class Actuator:
-    """Sample-accurate actuator: delay line, active set, TERMS_ACT and the clip count."""
+    """Sample-accurate actuator: delay line, active set, TERMS_ACT and the clip count.
 
-    def __init__(self, num_terms=RESET_TERMS):
+    clear_on_read gives release 2.1, in which a read of CLIP_COUNT also clears it.
+    """
+
+    def __init__(self, num_terms=RESET_TERMS, clear_on_read=False):
         self.num_terms = num_terms
+        self.clear_on_read = clear_on_read
         self.reset()
 
     def reset(self):
@@ -201,6 +209,23 @@ class Actuator:
         """A STATUS write with bit 8 set clears CLIPPED and CLIP_COUNT."""
         self.clip_flag = False
         self.clip_count = 0
+
+    def access(self, write, address, data=0):
+        """Clip side of one register access: CLIP_COUNT for its read, None otherwise.
+
+        An access acts before a sample counted in the core cycle in which it is
+        executed, so it is applied ahead of that sample's step.
+        """
+        if write:
+            if address == STATUS_ADDRESS and data >> CLIPPED_BIT & 1:
+                self.clear_clip()
+            return None
+        if address != CLIP_COUNT_ADDRESS:
+            return None
+        count = self.clip_count
+        if self.clear_on_read:
+            self.clip_count = 0
+        return count
 
     def load(self, coefficients, terms):
         padded = list(coefficients) + [(0, 0)] * MAX_TERMS

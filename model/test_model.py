@@ -138,6 +138,122 @@ def clip_count_saturates_and_clears():
     expect((actuator.clip_flag, actuator.clip_count), (False, 0), "after core reset")
 
 
+CLIPPING = diagonal_words([2047])[0]
+QUIET = diagonal_words([0])[0]
+
+
+def clip_actuator(clear_on_read):
+    actuator = model.Actuator(4, clear_on_read)
+    actuator.load([(2047, 0)], 1)
+    return actuator
+
+
+def read_count(actuator, address=model.CLIP_COUNT_ADDRESS):
+    return actuator.access(False, address)
+
+
+def write_status(actuator, data=1 << model.CLIPPED_BIT):
+    actuator.access(True, model.STATUS_ADDRESS, data)
+
+
+@test
+def clip_count_read_leaves_the_count_by_default():
+    actuator = clip_actuator(False)
+    actuator.run([CLIPPING] * 3)
+    expect(read_count(actuator), 3, "read")
+    expect((actuator.clip_flag, actuator.clip_count), (True, 3), "after the read")
+
+    # Read and a counted sample in one core cycle
+    expect(read_count(actuator), 3, "read in the cycle of a counted sample")
+    actuator.step(CLIPPING)
+    expect(actuator.clip_count, 4, "count after that cycle")
+
+    write_status(actuator, 0xFF)
+    expect((actuator.clip_flag, actuator.clip_count), (True, 4), "STATUS write with bit 8 clear")
+    write_status(actuator)
+    expect((actuator.clip_flag, actuator.clip_count), (False, 0), "STATUS write with bit 8 set")
+
+
+@test
+def clip_count_cleared_by_its_read():
+    actuator = clip_actuator(True)
+    actuator.run([CLIPPING] * 3)
+    expect(read_count(actuator), 3, "read")
+    expect((actuator.clip_flag, actuator.clip_count), (True, 0), "CLIPPED stays, count cleared")
+
+    # Read and a counted sample in one core cycle
+    actuator.run([CLIPPING, QUIET, CLIPPING])
+    expect(read_count(actuator), 2, "read in the cycle of a counted sample")
+    actuator.step(CLIPPING)
+    expect(actuator.clip_count, 1, "count after that cycle")
+
+    write_status(actuator, 0xFFFFFFFF)
+    expect((actuator.clip_flag, actuator.clip_count), (False, 0), "STATUS write clears both")
+    actuator.step(CLIPPING)
+    actuator.reset()
+    expect(read_count(actuator), 0, "read after core reset")
+
+
+@test
+def only_a_read_at_0x00a_clears():
+    actuator = clip_actuator(True)
+    actuator.run([CLIPPING] * 5)
+    for page in range(1, 16):
+        address = page << 8 | model.CLIP_COUNT_ADDRESS
+        expect(read_count(actuator, address), None, f"read at {address:#05x}")
+    expect(read_count(actuator, model.STATUS_ADDRESS), None, "STATUS read")
+    actuator.access(True, model.CLIP_COUNT_ADDRESS, 0xFFFFFFFF)
+    actuator.access(True, 0x100 | model.STATUS_ADDRESS, 0xFFFFFFFF)
+    expect((actuator.clip_flag, actuator.clip_count), (True, 5), "after aliases and writes")
+    expect(read_count(actuator), 5, "read at 0x00A")
+    expect(actuator.clip_count, 0, "after the read at 0x00A")
+
+
+@test
+def clip_count_read_at_the_top():
+    for clear_on_read, after in ((False, [0xFFFF, 0xFFFF]), (True, [1, 2])):
+        actuator = clip_actuator(clear_on_read)
+        actuator.clip_flag = True
+        actuator.clip_count = model.CLIP_COUNT_MAX
+        actuator.step(CLIPPING)
+        expect(read_count(actuator), 0xFFFF, f"read at the top, clear_on_read {clear_on_read}")
+        counts = []
+        for word in (CLIPPING, CLIPPING):
+            actuator.step(word)
+            counts.append(actuator.clip_count)
+        expect(counts, after, f"counting after the read, clear_on_read {clear_on_read}")
+
+
+@test
+def summed_reads_lose_no_sample():
+    # Releases 1.1 and 2.0 read and then clear, and lose what is counted in between.
+    for clear_on_read in (False, True):
+        generator = random.Random(5)
+        actuator = clip_actuator(clear_on_read)
+        clipped = 0
+        summed = 0
+        between = 0
+        for _ in range(3000):
+            if generator.random() < 0.05:
+                summed += read_count(actuator)
+                if not clear_on_read:
+                    for _ in range(generator.randint(0, 3)):
+                        word = CLIPPING if generator.random() < 0.5 else QUIET
+                        actuator.step(word)
+                        clipped += word == CLIPPING
+                        between += word == CLIPPING
+                    write_status(actuator)
+            word = CLIPPING if generator.random() < 0.3 else QUIET
+            actuator.step(word)
+            clipped += word == CLIPPING
+        summed += actuator.clip_count
+        expect(summed + between, clipped, f"samples accounted for, clear_on_read {clear_on_read}")
+        if clear_on_read:
+            expect(between, 0, "samples between a read and a clearing write")
+        elif between == 0:
+            raise AssertionError("no sample fell between a read and its clearing write")
+
+
 @test
 def inactive_terms_contribute_nothing():
     generator = random.Random(2)
