@@ -67,10 +67,10 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Twice the nets that the ECO plan changes (doc/eco_clear_on_read.rst, Table 1)
+# Twice the nets that the ECO plan changes (doc/eco_clear_on_read.rst, Table 3)
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 28
 
 # ==================================================================
 # Modes
