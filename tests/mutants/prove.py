@@ -4,18 +4,28 @@
 # ------------------------------------------------------------------
 """Proves a mutated copy of the RTL equal to the RTL at the ports of one module.
 
-Usage: prove.py CASE.toml --out DIR
+Usage: prove.py CASE.toml --out DIR [--rtl DIR --block NAME]
 
-The case file names a patch of rtl/, the module whose ports are compared, and how the
-proof treats clocks, SRAMs and test inputs:
+The RTL is rtl/ of the checkout and the block flamingo_dpd, unless --rtl names another copy of it,
+such as a derivative's sources, and --block the top module in that copy. The cell models are
+those of tb/cells beside the RTL folder. The case file names a patch of the RTL, the module whose
+ports are compared, and how the proof treats clocks, SRAMs and test inputs:
 
     mutant     = "what the patch changes"
-    patch      = "name.patch"                 beside the case file, applied to a copy of rtl/
-    reference  = "other.patch"                optional: the copy of rtl/ that the mutated one is
-                                              compared with carries this patch, for a proof in
+    extends    = "other.toml"                 optional: the case takes every key of that case
+                                              beside it; its own lists are added to that case's
+                                              lists, its tables merged and its other values used
+                                              instead, for a form of a case on a derivative
+    patch      = "name.patch"                 beside the case file, applied to a copy of the RTL
+                                              with no fuzz (a hunk may move, its context may not
+                                              change)
+    reference  = "other.patch"                optional: the copy of the RTL that the mutated one
+                                              is compared with carries this patch, for a proof in
                                               steps through an intermediate design
-    scope      = "dpd_accum"                  module whose outputs are compared
-    parameters = { NUM_TERMS = 4 }            parameters of the scope
+    scope      = "dpd_accum"                  module whose outputs are compared; flamingo_dpd
+                                              stands for the block that --block names
+    parameters = { NUM_TERMS = "block" }      parameters of the scope; "block" is the value that
+                                              the block's top module gives the same parameter
     clocks     = "one" | "many"               one: each step is one rising edge of the one clock
                                               that every register left in the scope takes (the
                                               proof stops if two clocks or edges are found);
@@ -74,6 +84,7 @@ SRAM_MODELS = {
     'RM_IHPSG13_2P_256x32_c2_bm_bist': ['RM_IHPSG13_2P_256x32_c2_bm_bist.v',
                                         'RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v'],
 }
+BLOCK = 'flamingo_dpd'
 # ABC's time limit for one proof, in seconds; PROVE_SECONDS overrides it
 TIME_LIMIT_S = int(os.environ.get('PROVE_SECONDS', '1500'))
 
@@ -97,10 +108,10 @@ def rtl_files(rtl_dir):
     return [os.path.join(rtl_dir, name) for name in names]
 
 
-def design_script(name, rtl_dir, case, out):
+def design_script(name, rtl_dir, cells_dir, case, out):
     """Yosys commands that read one design, flatten it under the scope, take out the cuts and
     write it as NAME.il and its ports as NAME.json."""
-    cells = sorted(os.path.join(ROOT, 'tb', 'cells', f) for f in os.listdir(os.path.join(ROOT, 'tb', 'cells')))
+    cells = sorted(os.path.join(cells_dir, f) for f in os.listdir(cells_dir))
     lines = []
     modelled = case.get('models', [])
     cut = [macro for macro in SRAM_MODELS if macro not in modelled]
@@ -404,14 +415,49 @@ def induction(case, out):
     return 'equal', size, seconds
 
 
+def load_case(path):
+    """The case file, with the keys of the case it extends."""
+    with open(path, 'rb') as handle:
+        case = tomllib.load(handle)
+    if 'extends' not in case:
+        return case
+    with open(os.path.join(os.path.dirname(path), case['extends']), 'rb') as handle:
+        merged = tomllib.load(handle)
+    if 'extends' in merged:
+        fail('%s extends %s, which extends another case' % (path, case['extends']))
+    for key, value in case.items():
+        if isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key] = merged[key] + value
+        elif isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key] = dict(merged[key], **value)
+        else:
+            merged[key] = value
+    return merged
+
+
+def block_parameter(rtl_dir, block, parameter):
+    """The value that the block's top module gives a parameter, read from its RTL, or None."""
+    path = os.path.join(rtl_dir, block + '.v')
+    if not os.path.isfile(path):
+        fail('no top module file %s for the block %s' % (path, block))
+    found = re.search(r'\bparameter\s+%s\s*=\s*(\d+)' % parameter, open(path).read())
+    return int(found.group(1)) if found else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
     parser.add_argument('case')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--rtl', default=os.path.join(ROOT, 'rtl'))
+    parser.add_argument('--block', default=BLOCK)
     arguments = parser.parse_args()
 
-    with open(arguments.case, 'rb') as handle:
-        case = tomllib.load(handle)
+    rtl_dir = os.path.abspath(arguments.rtl)
+    cells_dir = os.path.join(os.path.dirname(rtl_dir), 'tb', 'cells')
+    for folder in (rtl_dir, cells_dir):
+        if not os.path.isdir(folder):
+            fail('no folder %s' % folder)
+    case = load_case(arguments.case)
     for key in ('mutant', 'patch', 'scope', 'clocks', 'expect'):
         if key not in case:
             fail('%s has no key %s' % (arguments.case, key))
@@ -422,6 +468,23 @@ def main():
     name = os.path.splitext(os.path.basename(arguments.case))[0]
     print('case %s: %s' % (name, case['mutant']))
 
+    # The derivative renames the top only, so a case at the block's ports takes the named block
+    if case['scope'] == BLOCK:
+        case['scope'] = arguments.block
+    # A number that the block sets otherwise means lemmas or cuts written for another build
+    parameters = case.get('parameters', {})
+    for key, value in sorted(parameters.items()):
+        built = block_parameter(rtl_dir, arguments.block, key)
+        if value == 'block' and built is not None:
+            parameters[key] = built
+        elif not isinstance(value, int):
+            fail('parameter %s = %r is neither a number nor "block" of a parameter that %s sets'
+                 % (key, value, arguments.block))
+        elif built is not None and value != built:
+            fail('%s is written for %s = %d, and %s builds %d' % (name, key, value, arguments.block, built))
+    print('design: %s in %s, scope %s%s' % (arguments.block, rtl_dir, case['scope'], ''.join(
+        ', %s = %d' % item for item in sorted(parameters.items()))))
+
     out = os.path.abspath(arguments.out)
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
@@ -431,12 +494,12 @@ def main():
     copies = {}
     for side, key in (('reference', 'reference'), ('mutated', 'patch')):
         if key not in case:
-            copies[side] = os.path.join(ROOT, 'rtl')
+            copies[side] = rtl_dir
             continue
         copy = os.path.join(out, side)
-        shutil.copytree(os.path.join(ROOT, 'rtl'), os.path.join(copy, 'rtl'))
-        if run(['patch', '--forward', '--no-backup-if-mismatch', '-p1', '-d', copy, '-i', os.path.join(here, case[key])],
-               os.path.join(out, side + '_patch.log')) != 0:
+        shutil.copytree(rtl_dir, os.path.join(copy, 'rtl'))
+        if run(['patch', '--forward', '--fuzz=0', '--no-backup-if-mismatch', '-p1', '-d', copy, '-i',
+                os.path.join(here, case[key])], os.path.join(out, side + '_patch.log')) != 0:
             fail('%s does not apply (%s/%s_patch.log)' % (case[key], out, side))
         copies[side] = os.path.join(copy, 'rtl')
     changed = subprocess.run(['diff', '-r', copies['reference'], copies['mutated']], capture_output=True,
@@ -444,8 +507,8 @@ def main():
     if not changed:
         fail('the two designs have the same RTL')
 
-    yosys(design_script('gold', copies['reference'], case, out), out, 'gold')
-    yosys(design_script('gate', copies['mutated'], case, out), out, 'gate')
+    yosys(design_script('gold', copies['reference'], cells_dir, case, out), out, 'gold')
+    yosys(design_script('gate', copies['mutated'], cells_dir, case, out), out, 'gate')
     if case['clocks'] == 'one':
         for side in ('gold', 'gate'):
             print('%s: %s' % (side, one_clock(json.load(open(os.path.join(out, side + '_clocks.json')))['modules'][side],
