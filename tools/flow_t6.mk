@@ -112,7 +112,7 @@ t6-spare-list: t6
 
 # Clock tree, scan shift, power and rate switch on the derivative's layout, four states on its
 # RTL and bench. All of them run, and any failure fails the target.
-T6_CHECKS = check-clock-tree check-scan-shift check-power check-rate-switch sim-x
+T6_CHECKS = check-clock-tree check-scan-shift check-power check-rate-switch sim-x check-mutants
 
 t6-checks: t6-src
 	@status=0; \

@@ -1,24 +1,35 @@
 # ------------------------------------------------------------------
 # mutants.mk    Proofs of the mutants that no bench run can catch
 # ------------------------------------------------------------------
-# Each case in tests/cases/mutants/ is a patch of rtl/ with the module whose ports the proof
+# Each case in tests/cases/mutants/ is a patch of the RTL with the module whose ports the proof
 # compares (tests/mutants/prove.py). Cases named bad_* are changes that an output shows: their
 # proof must find the difference, which shows that the proof can fail.
 
 BUILD       ?= build
 MUTANTS_DIR ?= $(BUILD)/mutants
 
-MUTANT_CASES = $(sort $(basename $(notdir $(wildcard tests/cases/mutants/*.toml))))
+# The block's RTL folder and name. A derivative's sub-make passes its own RTL_FILES and DESIGN, so
+# the same cases run on its copies.
+MUTANTS_RTL    = $(patsubst %/,%,$(sort $(dir $(RTL_FILES))))
+MUTANTS_SUFFIX = $(patsubst flamingo_dpd%,%,$(DESIGN))
 
-.PHONY: check-mutants
+# A case whose lemmas or cuts do not carry over to a derivative has a form of its own beside it,
+# named with the suffix of the derivative's block name (seq_prime_extra_produce_t6 on
+# flamingo_dpd_t6), which extends the original and takes its place.
+MUTANT_ORIGINALS = $(sort $(basename $(notdir $(shell grep -L '^extends' tests/cases/mutants/*.toml))))
+MUTANT_CASES     = $(foreach case,$(MUTANT_ORIGINALS),$(if $(wildcard tests/cases/mutants/$(case)$(MUTANTS_SUFFIX).toml),$(case)$(MUTANTS_SUFFIX),$(case)))
+
+.PHONY: check-mutants check-mutants-t6
 
 check-mutants:
+	@[ $(words $(MUTANTS_RTL)) -eq 1 ] || { echo "FAIL mutants: the RTL of $(DESIGN) is not in one folder: $(MUTANTS_RTL)"; exit 1; }
 	@mkdir -p $(MUTANTS_DIR)
+	@echo "mutant proofs of $(DESIGN) on $(MUTANTS_RTL), in $(MUTANTS_DIR)"
 	@passed=0; failed=0; \
 	for case in $(MUTANT_CASES); do \
 	    start=$$(date +%s); \
 	    python3 tests/mutants/prove.py tests/cases/mutants/$$case.toml --out $(MUTANTS_DIR)/$$case \
-	        > $(MUTANTS_DIR)/$$case.log 2>&1; \
+	        --rtl $(MUTANTS_RTL) --block $(DESIGN) > $(MUTANTS_DIR)/$$case.log 2>&1; \
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	    if [ $$status -eq 0 ] && grep -q "^PASS prove $$case:" $(MUTANTS_DIR)/$$case.log; then \
 	        passed=$$((passed + 1)); printf "PASS  %-36s %5s s  %s\n" $$case $$seconds \
@@ -30,3 +41,7 @@ check-mutants:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The derivative's proofs take longer than CI allows, so make signoff runs them (T6_CHECKS).
+check-mutants-t6: t6-src
+	@$(T6_MAKE) check-mutants
