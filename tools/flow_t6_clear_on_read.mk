@@ -22,7 +22,8 @@ CLEAR_MAKE     = $(MAKE) --no-print-directory $(CLEAR_HOLD) BUILD=$(CLEAR_DIR) D
                  SIM_BENCH="$(CLEAR_SRC)/tb/flamingo_dpd_tb_pkg.sv $(CLEAR_SRC)/tb/flamingo_dpd_tb.sv"
 
 .PHONY: clear-on-read-src clear-on-read-synth clear-on-read-patch clear-on-read clear-on-read-views \
-        clear-on-read-views-commit clear-on-read-signoff clear-on-read-checks clear-on-read-drc-extra
+        clear-on-read-views-commit clear-on-read-signoff clear-on-read-checks clear-on-read-drc-extra \
+        clear-on-read-spare-list
 
 # ==================================================================
 # Patched sources
@@ -133,3 +134,7 @@ clear-on-read-checks: clear-on-read-src
 # It reads the built GDS and builds nothing, so that it can run beside other parts of make signoff.
 clear-on-read-drc-extra:
 	signoff run signoff/$(T6_DESIGN)_clear_on_read_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules_t6_clear_on_read
+
+# Spare cell tables of the 2.1 notes, with the cells that the patch takes
+clear-on-read-spare-list: clear-on-read
+	python3 flow/spare_list.py $(CLEAR_DEF) doc/spare_cells_t6_clear_on_read.rst $(CLEAR_PATCH)
