@@ -16,7 +16,8 @@ include $(sort $(wildcard tools/*.mk))
 # ==================================================================
 
 # Every result from the RTL to the GDS and the views of release 1.0, of the 1.1 clip ECO on its
-# layout and of the 2.0 derivative, then the sign-off and the project's own checks of all three.
+# layout, of the 2.0 derivative and of the 2.1 metal-only ECO on the 2.0 layout, then the sign-off
+# and the project's own checks of all four.
 # Each phase runs one whole sign-off beside extra-rule DRC runs and checks, so that two whole
 # sign-off runs never overlap. Each part writes its log to $(BUILD)/make_signoff, all of them
 # run, and any failure fails the target.
@@ -25,20 +26,23 @@ SIGNOFF_CHECKS = check-clock-tree \
                  $(if $(wildcard tools/sim.mk),sim-x) \
                  $(if $(wildcard tools/mutants.mk),check-mutants)
 SIGNOFF_LOGS   = $(BUILD)/make_signoff
-SIGNOFF_PARTS  = signoff drc_extra checks clip_checks clip_signoff clip_drc_extra t6_checks t6_signoff t6_drc_extra
+SIGNOFF_PARTS  = signoff drc_extra checks clip_checks clip_signoff clip_drc_extra t6_checks t6_signoff t6_drc_extra \
+                 clear_checks clear_drc_extra clear_signoff
 
 # The parts run side by side once the layouts and views are built, so none of them may look at the
 # steps' input hashes again: two makes that rewrite one inputs.sha at once collide.
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(FINAL_GDS) -o $(VIEWS_STAMP) \
                  -o $(ECO_CLIP_DEF) -o $(ECO_CLIP_GDS) -o $(ECO_CLIP_VIEWS) \
-                 T6_HOLD="-o $(T6_DEF) -o $(T6_GDS) -o $(T6_VIEWS)"
+                 T6_HOLD="-o $(T6_DEF) -o $(T6_GDS) -o $(T6_VIEWS)" \
+                 -o $(T6_SRC)/design.json -o $(CLEAR_SRC)/design.json \
+                 CLEAR_HOLD="-o $(CLEAR_DEF) -o $(CLEAR_GDS) -o $(CLEAR_VIEWS)"
 
 # $(call signoff_part,NAME,COMMAND): runs a part in the background into its log and status file
 define signoff_part
 	{ ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
 endef
 
-signoff: final eco-clip-views t6-views
+signoff: final eco-clip-views t6-views clear-on-read-views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	echo "sign-off of 1.0, its extra-rule DRC and the checks of 1.0 and 1.1, logs in $(SIGNOFF_LOGS)"; \
 	$(call signoff_part,signoff,signoff run signoff/$(DESIGN).toml) \
@@ -51,9 +55,14 @@ signoff: final eco-clip-views t6-views
 	$(call signoff_part,clip_drc_extra,$(SIGNOFF_MAKE) eco-clip-drc-extra) \
 	$(call signoff_part,t6_checks,$(SIGNOFF_MAKE) t6-checks) \
 	wait; \
-	echo "sign-off of 2.0 and its extra-rule DRC"; \
+	echo "sign-off of 2.0, its extra-rule DRC, and the checks and extra-rule DRC of 2.1"; \
 	$(call signoff_part,t6_signoff,signoff run signoff/$(T6_DESIGN).toml) \
 	$(call signoff_part,t6_drc_extra,$(SIGNOFF_MAKE) t6-drc-extra) \
+	$(call signoff_part,clear_checks,$(SIGNOFF_MAKE) clear-on-read-checks) \
+	$(call signoff_part,clear_drc_extra,$(SIGNOFF_MAKE) clear-on-read-drc-extra) \
+	wait; \
+	echo "sign-off of 2.1"; \
+	$(call signoff_part,clear_signoff,signoff run signoff/$(T6_DESIGN)_clear_on_read.toml) \
 	wait; \
 	status=0; \
 	for part in $(SIGNOFF_PARTS); do \
