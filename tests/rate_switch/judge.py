@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # judge.py    Verdict on the rate-switch simulation log
 # ------------------------------------------------------------------
-"""Usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY
+"""Usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY TIMING_REPORT ASYNC_FLOPS
 
 Every high and low pulse on the switch output, raw as simulated, must last
 at least half a clk_a period (4.069 ns). Widths are read in whole
@@ -12,14 +12,18 @@ way and reported beside it, but not judged. The duty-cycle distortion of
 the running clk_a on each net before the first switch, (shortest high -
 shortest low) / 2, is printed as information only.
 
-rst_core_n is also asserted in the high time of the running core clock, on
-clk_a and on clk_b, at least six phases each and one of them within 0.2 ns
-of the rising edge, and held for at least 300 ns. The pulses from that
-rising edge until the core clock runs again are reported apart and held to
-the same limit.
+The select changes in each direction, the assertions of rst_core_n on
+clk_a and on clk_b, its releases and the rising edges of cfg_clk and
+obs_clk must each fall at 32 or more phases of a clk_b period, with no gap
+between neighbouring phases wider than 1.5 thirty-seconds of it. Each
+rst_core_n assertion is held for at least 300 ns, and the pulses from a
+clk_b period before it until the core clock runs again are also reported
+apart and held to the same limit.
 
-Timing checks run with the delays, and any violation fails the run, as
-does a summary of them that cannot be read."""
+Timing checks run with the delays. The flops of ASYNC_FLOPS sample an
+asynchronous signal by design, so their violations are counted for each
+flop and not judged. A violation at any other flop fails, as does a report
+or summary that cannot be read."""
 
 import os
 import re
@@ -31,11 +35,12 @@ import timing_checks  # noqa: E402
 HALF_PERIOD_A_PS = 4069
 PERIOD_B         = 16.276
 PERIOD_A         = 8.138
-MIN_SWITCHES     = 7
-MIN_PHASES       = 4
-MIN_RESET_PHASES = 6
-EARLY_RESET_NS   = 0.2
+MIN_SWITCHES     = 32
+MIN_PHASES       = 32
+MAX_GAP          = 1.5 * PERIOD_B / 32
 CORE_RESET_NS    = 300.0
+REPORT_HEADER    = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+EXAMPLES         = 8
 
 NETS = (("switch_out", "switch output", True),
         ("mux_out", "test-mux output", False))
@@ -45,10 +50,55 @@ def picoseconds(value):
     return int(round(value * 1000.0))
 
 
+def spread(values):
+    """Distinct phases to 10 ps, and the widest gap between neighbours round the clk_b period."""
+    phases = sorted({round(value % PERIOD_B, 2) for value in values})
+    if not phases:
+        return 0, PERIOD_B
+    gaps = [later - earlier for earlier, later in zip(phases, phases[1:])]
+    gaps.append(phases[0] + PERIOD_B - phases[-1])
+    return len(phases), max(gaps)
+
+
+def flop_name(instance):
+    name = re.sub(r"^[^.]*_tb\.dut\.", "", instance.strip())
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def read_listed(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return None, "no list of synchronizer flops (%s)" % error
+    listed = [line.split()[0] for line in lines if line.strip()]
+    if not listed:
+        return None, "the list of synchronizer flops %s is empty" % path
+    return listed, None
+
+
+def read_report(path, expected):
+    """Rows of the simulator's violation report, or a problem."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return None, "no timing-check report (%s)" % error
+    if not lines or lines[0].split("\t") != REPORT_HEADER:
+        return None, "timing-check report %s has no header line" % path
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(REPORT_HEADER):
+            return None, "line of %s not understood: %s" % (path, line)
+        rows.append(dict(zip(REPORT_HEADER, fields)))
+    if len(rows) != expected:
+        return None, "the timing-check report holds %d rows for %d violations" % (len(rows), expected)
+    return rows, None
+
+
 def main(argv):
-    if len(argv) != 6:
-        sys.exit("usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY")
-    log, corner, netlist, sdf_log, summary_path = argv[1:]
+    if len(argv) != 8:
+        sys.exit("usage: judge.py LOG CORNER NETLIST SDF_LOG TIMING_SUMMARY TIMING_REPORT ASYNC_FLOPS")
+    log, corner, netlist, sdf_log, summary_path, report_path, listed_path = argv[1:]
 
     def stop(message):
         print("FAIL rate_switch %s: %s" % (corner, message))
@@ -95,32 +145,36 @@ def main(argv):
         failures.append("core period %.3f ns after a switch to clk_b, %.3f ns after one to clk_a"
                         % (period_b, period_a))
 
-    # Select phases against clk_a, and distance to the first synchronizer clocks
-    phases = {"a_to_b": set(), "b_to_a": set()}
-    for direction, value in re.findall(r"^PHASE (a_to_b|b_to_a) ([\d.]+) ns", text, flags=re.M):
-        phases[direction].add(round(float(value) * 2.0) / 2.0)
-    for direction, seen in phases.items():
-        if len(seen) < MIN_PHASES:
-            failures.append("select changes %s at only %d distinct phases" % (direction, len(seen)))
-    after = [float(value) for value in re.findall(r"^PHASE \w+ [\d.]+ ns .*, ([\d.]+) ns after u_\w+ clock",
+    # Phases of every asynchronous input
+    kinds = {"select to clk_b": [], "select to clk_a": [], "rst_core_n assertion on clk_a": [],
+             "rst_core_n assertion on clk_b": [], "rst_core_n release": [], "cfg_clk": [], "obs_clk": []}
+    for direction, value in re.findall(r"^PHASE (a_to_b|b_to_a) at [\d.]+ ns, ([\d.]+) ns after clk_b rise",
+                                       text, flags=re.M):
+        kinds["select to clk_b" if direction == "a_to_b" else "select to clk_a"].append(float(value))
+    held = []
+    for mode, asserted, released, hold in re.findall(r"^RESET (a|b) at [\d.]+ ns, asserted ([\d.]+) ns after "
+                                                     r"clk_b rise, released ([\d.]+) ns after clk_b rise, "
+                                                     r"held ([\d.]+) ns", text, flags=re.M):
+        kinds["rst_core_n assertion on clk_%s" % mode].append(float(asserted))
+        kinds["rst_core_n release"].append(float(released))
+        held.append(float(hold))
+    for clock, value in re.findall(r"^CLOCK (cfg_clk|obs_clk) ([\d.]+) ns after clk_b rise", text, flags=re.M):
+        kinds[clock].append(float(value))
+    spreads = {}
+    for kind, values in kinds.items():
+        count, gap = spread(values)
+        spreads[kind] = (count, gap)
+        if count < MIN_PHASES or gap > MAX_GAP + 1e-9:
+            failures.append("%s at %d distinct phases of clk_b, widest gap %.3f ns (needs %d and %.3f ns)"
+                            % (kind, count, gap, MIN_PHASES, MAX_GAP))
+    after = [float(value) for value in re.findall(r"^PHASE \w+ .*, (-?[\d.]+) ns after u_\w+ clock",
                                                   text, flags=re.M)]
     before = [float(value) for value in re.findall(r"^MARGIN \w+ ([\d.]+) ns before", text, flags=re.M)]
 
     # Core resets
-    reset_phases = {"a": set(), "b": set()}
-    held = []
-    for mode, value, hold in re.findall(r"^RESET (a|b) ([\d.]+) ns after clk_[ab] rise, held ([\d.]+) ns",
-                                        text, flags=re.M):
-        reset_phases[mode].add(round(float(value), 2))
-        held.append(float(hold))
     resets_a, resets_b = int(resets.group(1)), int(resets.group(2))
     if len(held) != resets_a + resets_b:
         failures.append("%d reset lines for %d core resets" % (len(held), resets_a + resets_b))
-    for mode, seen in sorted(reset_phases.items()):
-        if len(seen) < MIN_RESET_PHASES:
-            failures.append("rst_core_n asserted at only %d distinct phases of clk_%s" % (len(seen), mode))
-        elif min(seen) > EARLY_RESET_NS:
-            failures.append("rst_core_n never asserted within %.1f ns of a clk_%s rising edge" % (EARLY_RESET_NS, mode))
     if held and min(held) < CORE_RESET_NS:
         failures.append("rst_core_n held for only %.3f ns" % min(held))
     reset_high, reset_low, reset_high_at, reset_low_at = [float(value) for value in resets.groups()[2:6]]
@@ -158,31 +212,61 @@ def main(argv):
                 failures.insert(0, "shortest pulse %.3f ns at the switch output, under the limit of %.3f ns"
                                 % (shortest, HALF_PERIOD_A_PS / 1000.0))
 
-    timing_problem, timing_details = timing_checks.verdict(summary_path)
-    if timing_problem:
-        failures.append(timing_problem)
+    # Timing checks, apart for the synchronizer flops
+    fired = {}
+    outside = []
+    listed, problem = read_listed(listed_path)
+    summary, unreadable = timing_checks.read_summary(summary_path)
+    if problem or unreadable:
+        failures.append(problem or unreadable)
+    else:
+        fired = {name: {} for name in listed}
+        rows, problem = read_report(report_path, summary[0]["violations"])
+        if problem:
+            failures.append(problem)
+        else:
+            for row in rows:
+                name = flop_name(row["instance"])
+                check = timing_checks.CHECK_NAMES.get(row["check"], row["check"])
+                if name in fired:
+                    fired[name][check] = fired[name].get(check, 0) + 1
+                else:
+                    outside.append("%s %s (%s) at %s ps, limit %s ps, short by %s ps"
+                                   % (check, name, row["cell"], row["t"], row["limit"], row["short_by"]))
+            if outside:
+                failures.append("%d timing-check violations at flops outside the synchronizers" % len(outside))
 
-    summary = "%d switches each way, %d and %d select phases, %d and %d core reset phases, netlist %s, delays %s" \
-        % (min(to_a, to_b), len(phases["a_to_b"]), len(phases["b_to_a"]), len(reset_phases["a"]),
-           len(reset_phases["b"]), netlist, source)
+    summary_line = "%d and %d switches to clk_b and clk_a, %d and %d core resets, netlist %s, delays %s" \
+        % (to_b, to_a, resets_a, resets_b, netlist, source)
     for message in failures:
         print("FAIL rate_switch %s: %s" % (corner, message))
     if not failures:
         print("PASS rate_switch %s: shortest pulse %.3f ns at the switch output (limit %.3f ns), %.3f ns around "
-              "the core resets, no timing-check violation, %s"
-              % (corner, judged, HALF_PERIOD_A_PS / 1000.0, reset_shortest, summary))
+              "the core resets, no timing-check violation outside the synchronizers, %s"
+              % (corner, judged, HALF_PERIOD_A_PS / 1000.0, reset_shortest, summary_line))
     else:
-        print("  %s" % summary)
+        print("  %s" % summary_line)
     print("\n".join(details))
     print("  %-15s high %.3f ns, low %.3f ns, shortest %.3f ns at %.1f ns (judged), %d resets on clk_a and %d on "
           "clk_b, held %.3f ns or more" % ("core resets", reset_high, reset_low, reset_shortest, reset_at,
                                            resets_a, resets_b, min(held) if held else 0.0))
+    print("  phases of clk_b (distinct, widest gap):")
+    for kind, (count, gap) in spreads.items():
+        print("    %-30s %3d  %.3f ns" % (kind, count, gap))
     if after and before:
         print("  select at the first synchronizer stages: at least %.3f ns after and %.3f ns before "
               "their clock edges" % (min(after), min(before)))
-    print("  timing checks: %s" % (timing_problem or "no violation"))
-    for line in timing_details:
+    print("  timing checks outside the synchronizers: %d violations" % len(outside))
+    for line in outside[:EXAMPLES]:
         print("    " + line)
+    if len(outside) > EXAMPLES:
+        print("    and %d more in %s" % (len(outside) - EXAMPLES, report_path))
+    if fired:
+        print("  timing checks at the %d synchronizer flops, not judged: %d violations"
+              % (len(fired), sum(sum(checks.values()) for checks in fired.values())))
+        for name, checks in sorted(fired.items()):
+            counts = ", ".join("%s %d" % (check, count) for check, count in sorted(checks.items()))
+            print("    %-60s %s" % (name, counts or "none"))
     sys.exit(1 if failures else 0)
 
 

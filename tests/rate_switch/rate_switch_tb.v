@@ -6,11 +6,8 @@
 
 module rate_switch_tb;
 
-    localparam real WATCHDOG_NS  = 400000.0;
-    localparam      SWITCH_PAIRS = 7;
-    localparam      AIM_STEPS    = 31;
-    localparam      AIM_STEP     = 20;
-    localparam      POLL_LIMIT   = 40;
+    localparam real WATCHDOG_NS = 600000.0;
+    localparam      POLL_LIMIT  = 40;
 
     `include "dut.vh"
 
@@ -18,47 +15,47 @@ module rate_switch_tb;
     // Clocks
     // ==================================================================
 
-    // Times and phases in ps. A phase is counted from a clk_a rising edge.
+    // Times and phases in ps. A phase is counted from a clk_b rising edge.
     localparam integer CLK_A_PERIOD = 8138;
     localparam integer CLK_A_HALF   = 4069;
-    localparam integer OBS_HALF     = 2 * CLK_A_PERIOD;
+    localparam integer CLK_B_PERIOD = 2 * CLK_A_PERIOD;
     localparam integer CFG_HIGH     = 3 * CLK_A_PERIOD;
     localparam integer CFG_LOW_MIN  = 25000;
     localparam integer RESET_HOLD   = 400000;
+    localparam integer RESET_PHASE  = 3000;
 
-    // obs_clk and cfg_clk are locked to clk_a, so every crossing keeps one
-    // phase and none can drift into a flop's setup and hold window. obs_clk
-    // runs at 4 clk_a periods (30.72 MHz). cfg_clk stays high for 3 periods
-    // and rises cfg_phase after a clk_a rising edge, which gives 7 periods
-    // (17.55 MHz, below the port's 20 MHz) while cfg_phase holds. The
-    // phases were chosen from a sweep of +cfg_phase in 10 ps steps on the
-    // final layout. The first stages of the request, acknowledge, status and
-    // switch synchronizers fired setup checks at cfg_phase 0.32 to 0.86,
-    // 1.06 to 1.20, 2.50 to 2.93 and 4.37 to 4.76 ns, slow and fast corners
-    // together, and every cfg_phase used here lies at least 0.65 ns from
-    // those windows. The resets are released 1.2 ns from the nearest
-    // recovery window, that of the clk_b switch synchronizer at 1.75 to
-    // 1.78 ns after a clk_a rising edge at the slow corner. Other delays can
-    // move these windows, and the check then fails, naming the flop. Only
-    // the resets cross between obs_clk and the core here.
-    parameter  integer OBS_PHASE   = 0;
-    parameter  integer RESET_PHASE = 3000;
+    // Every asynchronous input is swept over one clk_b period in PHASES
+    // even steps of 250 ps: the select in each direction through cfg_clk,
+    // and the assertion and release of rst_core_n. PHASES is odd, so the
+    // steps in the two clk_a periods of a clk_b period interleave, 125 ps
+    // apart against clk_a. A window narrower than a step can still fall
+    // between two phases. The sweep takes about 285 us of simulated time.
+    localparam integer PHASES   = 65;
+    localparam integer OBS_SLIP = 2 * ((CLK_B_PERIOD + 2 * PHASES - 1) / (2 * PHASES));
+    localparam integer OBS_HALF = CLK_B_PERIOD + OBS_SLIP / 2;
 
     integer cfg_phase;
-
-    function integer phase_of;
-        input real at_ns;
-        integer    at_ps;
-        begin
-            at_ps    = $rtoi(at_ns * 1000.0 + 0.5);
-            phase_of = ((at_ps - CLK_A_HALF) % CLK_A_PERIOD + CLK_A_PERIOD) % CLK_A_PERIOD;
-        end
-    endfunction
 
     function integer wrap;
         input integer value;
         begin
-            wrap = (value % CLK_A_PERIOD + CLK_A_PERIOD) % CLK_A_PERIOD;
+            wrap = (value % CLK_B_PERIOD + CLK_B_PERIOD) % CLK_B_PERIOD;
+        end
+    endfunction
+
+    function integer phase_of;
+        input real at_ns;
+        begin
+            phase_of = wrap($rtoi(at_ns * 1000.0 + 0.5) - CLK_A_HALF);
+        end
+    endfunction
+
+    // Phase of step index of count even steps over a clk_b period
+    function integer sweep_phase;
+        input integer index;
+        input integer count;
+        begin
+            sweep_phase = (index * CLK_B_PERIOD + count / 2) / count;
         end
     endfunction
 
@@ -75,17 +72,23 @@ module rate_switch_tb;
         end
     end
 
-    // obs_clk starts once the asserted resets have settled, so that no
-    // flop on it sees an unknown clear or enable resolve at its first edge
+    // obs_clk runs OBS_SLIP slower than four clk_a periods (30.48 MHz), so
+    // its rising edges step through every phase of clk_b, one step a
+    // cycle. It runs slow rather than fast so that its own paths keep the
+    // period they are constrained to. It starts once the asserted resets
+    // have settled, so that no flop on it sees an unknown clear resolve.
     initial begin
         obs_clk = 1'b0;
-        #((CLK_A_HALF + OBS_PHASE + 4 * OBS_HALF) / 1000.0);
+        #((CLK_A_HALF + 4 * OBS_HALF) / 1000.0);
         forever begin
             obs_clk = ~obs_clk;
             #(OBS_HALF / 1000.0);
         end
     end
 
+    // cfg_clk stays high for three clk_a periods and rises cfg_phase after
+    // a clk_b rising edge, at least CFG_LOW_MIN after it fell (17.55 MHz
+    // while cfg_phase holds, below the port's 20 MHz)
     initial begin
         cfg_clk = 1'b0;
         forever begin
@@ -96,31 +99,6 @@ module rate_switch_tb;
             cfg_clk = 1'b0;
         end
     end
-
-    // The select changes at seven cfg_clk phases in each direction, so the
-    // first synchronizer stages see it at seven phases of clk_a, in both of
-    // its halves, each clear of their setup and hold windows.
-    function integer phase_to_b;
-        input integer pair;
-        begin
-            case (pair)
-                0:       phase_to_b = 1850;
-                1:       phase_to_b = 3650;
-                2:       phase_to_b = 5450;
-                3:       phase_to_b = 6050;
-                4:       phase_to_b = 6600;
-                5:       phase_to_b = 7200;
-                default: phase_to_b = 7750;
-            endcase
-        end
-    endfunction
-
-    function integer phase_to_a;
-        input integer pair;
-        begin
-            phase_to_a = phase_to_b(SWITCH_PAIRS - 1 - pair);
-        end
-    endfunction
 
     // ==================================================================
     // Pulse monitors
@@ -160,13 +138,10 @@ module rate_switch_tb;
     // Select crossings
     // ==================================================================
 
-    real clk_a_rise;
     real clk_a_fall;
-    real cfg_rise;
+    real clk_b_rise;
     real a_sample;
     real b_sample;
-    real a_clock_delay;
-    real latency_to_b;
     real a_change;
     real b_change;
     reg  a_pending;
@@ -177,37 +152,32 @@ module rate_switch_tb;
         b_pending = 1'b0;
     end
 
-    always @(posedge clk_a)
-        clk_a_rise = $realtime;
-
     always @(negedge clk_a)
         clk_a_fall = $realtime;
 
-    always @(posedge cfg_clk)
-        cfg_rise = $realtime;
+    always @(posedge clk_b)
+        clk_b_rise = $realtime;
 
     // The select reaches only the first stage of the side it turns off. A core
     // reset clears RATE_SEL as well, which is no select change and not printed.
     always @(negedge a_want)
         if (measuring && rst_core_n === 1'b1) begin
-            $display("PHASE a_to_b %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_a_sync1 clock",
-                     $realtime - clk_a_rise, clk_b, $realtime - a_sample);
-            latency_to_b = $realtime - cfg_rise;
-            a_change     = $realtime;
-            a_pending    = 1'b1;
+            $display("PHASE a_to_b at %.3f ns, %.3f ns after clk_b rise, %.3f ns after u_a_sync1 clock",
+                     $realtime, $realtime - clk_b_rise, $realtime - a_sample);
+            a_change  = $realtime;
+            a_pending = 1'b1;
         end
 
     always @(negedge b_want)
         if (measuring && rst_core_n === 1'b1) begin
-            $display("PHASE b_to_a %.3f ns after clk_a rise, clk_b %0d, %.3f ns after u_b_sync1 clock",
-                     $realtime - clk_a_rise, clk_b, $realtime - b_sample);
+            $display("PHASE b_to_a at %.3f ns, %.3f ns after clk_b rise, %.3f ns after u_b_sync1 clock",
+                     $realtime, $realtime - clk_b_rise, $realtime - b_sample);
             b_change  = $realtime;
             b_pending = 1'b1;
         end
 
     always @(posedge a_clock) begin
-        a_sample      = $realtime;
-        a_clock_delay = $realtime - clk_a_fall;
+        a_sample = $realtime;
         if (a_pending)
             $display("MARGIN a_to_b %.3f ns before u_a_sync1 clock", $realtime - a_change);
         a_pending = 1'b0;
@@ -219,6 +189,36 @@ module rate_switch_tb;
             $display("MARGIN b_to_a %.3f ns before u_b_sync1 clock", $realtime - b_change);
         b_pending = 1'b0;
     end
+
+    // Phases of the cfg_clk and obs_clk rising edges, each printed once on a
+    // grid of a quarter step
+    localparam integer CELLS = 4 * PHASES;
+
+    reg [CELLS-1:0] cfg_seen;
+    reg [CELLS-1:0] obs_seen;
+    integer         cfg_cell;
+    integer         obs_cell;
+
+    initial begin
+        cfg_seen = {CELLS{1'b0}};
+        obs_seen = {CELLS{1'b0}};
+    end
+
+    always @(posedge cfg_clk)
+        if (measuring) begin
+            cfg_cell = phase_of($realtime) * CELLS / CLK_B_PERIOD;
+            if (!cfg_seen[cfg_cell])
+                $display("CLOCK cfg_clk %.3f ns after clk_b rise", phase_of($realtime) / 1000.0);
+            cfg_seen[cfg_cell] = 1'b1;
+        end
+
+    always @(posedge obs_clk)
+        if (measuring) begin
+            obs_cell = phase_of($realtime) * CELLS / CLK_B_PERIOD;
+            if (!obs_seen[obs_cell])
+                $display("CLOCK obs_clk %.3f ns after clk_b rise", phase_of($realtime) / 1000.0);
+            obs_seen[obs_cell] = 1'b1;
+        end
 
     // ==================================================================
     // Register port
@@ -297,39 +297,10 @@ module rate_switch_tb;
     // Core resets
     // ==================================================================
 
-    localparam integer RESET_PHASES   = 7;
     localparam integer CORE_RESET_MIN = 300000;
-    localparam integer OBS_PERIOD     = 2 * OBS_HALF;
-    localparam integer CFG_PERIOD     = CFG_HIGH + (CFG_LOW_MIN + CLK_A_PERIOD - 1) / CLK_A_PERIOD * CLK_A_PERIOD;
-    localparam integer CLOCK_CLEAR    = 4000;
-    localparam integer RESTART_FALLS  = 5;
+    localparam integer OUTPUT_SETTLE  = CLK_A_HALF / 2;
+    localparam integer RESTART_FALLS  = 6;
 
-    // Phases after the rising edge of the selected clock, across its high
-    // time. An asserted rst_core_n clears the first stage of a reset
-    // synchronizer before the second, so the second sees its input fall
-    // near a core clock edge at some phases. On the routed netlist the
-    // cfg reset synchronizer into the core fired setup checks from 0.02 to
-    // 0.15 ns (slow) and 0.03 to 0.07 ns (fast), and the core reset
-    // synchronizer at 1.8 ns (slow). The phases here keep out of those
-    // windows, and out of the enable flop's window at the falling edge.
-    function integer reset_phase;
-        input         on_b;
-        input integer index;
-        begin
-            case (index)
-                0:       reset_phase = 180;
-                1:       reset_phase = 200;
-                2:       reset_phase = on_b ? 1200 : 800;
-                3:       reset_phase = on_b ? 3000 : 1300;
-                4:       reset_phase = on_b ? 4500 : 2400;
-                5:       reset_phase = on_b ? 6000 : 3000;
-                default: reset_phase = on_b ? 7200 : 3600;
-            endcase
-        end
-    endfunction
-
-    real    clk_b_rise;
-    real    obs_rise;
     reg     sweeping;
     reg     holding;
     integer stray_edges;
@@ -338,7 +309,6 @@ module rate_switch_tb;
     integer resets_b;
 
     initial begin
-        obs_rise    = 0.0;
         sweeping    = 1'b0;
         holding     = 1'b0;
         stray_edges = 0;
@@ -347,12 +317,6 @@ module rate_switch_tb;
         resets_b    = 0;
     end
 
-    always @(posedge clk_b)
-        clk_b_rise = $realtime;
-
-    always @(posedge obs_clk)
-        obs_rise = $realtime;
-
     always @(posedge switch_out)
         core_rises = core_rises + 1;
 
@@ -360,7 +324,7 @@ module rate_switch_tb;
         if (holding)
             stray_edges = stray_edges + 1;
 
-    // Pulses from the rising edge in which rst_core_n falls until the core
+    // Pulses from a clk_b period before rst_core_n falls until the core
     // clock runs again
     pulse_monitor u_reset_monitor (
         .probe     (switch_out),
@@ -368,83 +332,49 @@ module rate_switch_tb;
         .steady    (1'b0)
     );
 
-    // The obs_clk and cfg_clk sides sample rst_core_n through their own
-    // synchronizers, and RATE_SEL is released on cfg_clk. Each edge of
-    // rst_core_n is placed at least CLOCK_CLEAR from every rising edge of
-    // those clocks, which are locked to clk_a, so that none of their flops
-    // sees it inside a setup, hold, recovery or removal window.
-    function clear_of;
-        input real last_rise;
-        input real period;
-        input real at;
-        real       next_rise;
-        begin
-            next_rise = last_rise;
-            while (next_rise < at - CLOCK_CLEAR / 1000.0)
-                next_rise = next_rise + period;
-            clear_of = next_rise > at + CLOCK_CLEAR / 1000.0;
-        end
-    endfunction
-
-    function clear_at;
-        input real at;
-        begin
-            clear_at = clear_of(obs_rise, OBS_PERIOD / 1000.0, at) &&
-                       clear_of(cfg_rise, CFG_PERIOD / 1000.0, at);
-        end
-    endfunction
-
     task core_reset;
         input         on_b;
-        input integer phase;
-        reg           found;
-        real          period;
-        real          selected_rise;
+        input integer assert_phase;
+        input integer release_phase;
         real          asserted;
+        integer       asserted_at;
         integer       rises;
         integer       falls;
         begin
-            period = (on_b ? 2 * CLK_A_PERIOD : CLK_A_PERIOD) / 1000.0;
-
-            // Assert in the high time of the selected clock
-            found = 1'b0;
-            while (!found) begin
-                @(negedge clk_a);
-                found = (!on_b || clk_b === 1'b0) && clear_at($realtime + (CLK_A_HALF + phase) / 1000.0);
-            end
             sweeping = 1'b1;
-            @(posedge clk_a);
-            #(phase / 1000.0);
-            rst_core_n    = 1'b0;
-            asserted      = $realtime;
-            selected_rise = on_b ? clk_b_rise : clk_a_rise;
+            #((CLK_B_PERIOD + wrap(assert_phase - phase_of($realtime))) / 1000.0);
+            rst_core_n  = 1'b0;
+            asserted    = $realtime;
+            asserted_at = phase_of(asserted);
 
-            // The cut pulse ends within one period, and no edge follows
+            // The enable flop takes the cleared first stage at the next
+            // falling edge of the selected clock, or at the one after when
+            // the assertion falls in that flop's window. No edge may follow
+            // the second falling edge once it has crossed the switch.
             stray_edges = 0;
-            #(period);
+            if (on_b)
+                repeat (2) @(negedge clk_b);
+            else
+                repeat (2) @(negedge clk_a);
+            #(OUTPUT_SETTLE / 1000.0);
             holding = 1'b1;
-            #(CORE_RESET_MIN / 1000.0 - period);
+            #(CORE_RESET_MIN / 1000.0 - ($realtime - asserted));
 
-            // Release at RESET_PHASE, as at start-up
-            found = 1'b0;
-            while (!found) begin
-                @(negedge clk_a);
-                found = clear_at($realtime + (CLK_A_HALF + RESET_PHASE) / 1000.0);
-            end
-            @(posedge clk_a);
-            #(RESET_PHASE / 1000.0);
+            #(wrap(release_phase - phase_of($realtime)) / 1000.0);
             rst_core_n = 1'b1;
             holding    = 1'b0;
-            $display("RESET %s %.3f ns after %s rise, held %.3f ns, released %.3f ns after clk_a rise",
-                     on_b ? "b" : "a", asserted - selected_rise, on_b ? "clk_b" : "clk_a",
-                     $realtime - asserted, $realtime - clk_a_rise);
+            $display("RESET %s at %.3f ns, asserted %.3f ns after clk_b rise, released %.3f ns after clk_b rise, held %.3f ns",
+                     on_b ? "b" : "a", asserted, asserted_at / 1000.0, phase_of($realtime) / 1000.0,
+                     $realtime - asserted);
             if (stray_edges != 0) begin
                 $display("ERROR %0d edges at the switch output while rst_core_n was low", stray_edges);
                 errors = errors + 1;
             end
 
-            // The clk_a side is enabled after two falling edges, and the
-            // third rising edge at the switch output must precede the fifth
+            // The clk_a side is enabled after two falling edges, or three
+            // when the release falls in the first stage's recovery window,
+            // and the third rising edge at the switch output must precede
+            // the sixth
             rises = core_rises;
             falls = 0;
             while (core_rises < rises + 3 && falls < RESTART_FALLS) begin
@@ -468,10 +398,7 @@ module rate_switch_tb;
     endtask
 
     reg     [31:0] data;
-    integer        pair;
     integer        step;
-    integer        forced_phase;
-    integer        aim;
 
     initial begin
         errors        = 0;
@@ -479,20 +406,14 @@ module rate_switch_tb;
         switches_to_a = 0;
         period_b_min  = 1.0e9;
         period_a_max  = 0.0;
-        cfg_phase     = phase_to_b(SWITCH_PAIRS);
-
-        // +cfg_phase=N holds every access at one phase, to choose the phases again
-        if (!$value$plusargs("cfg_phase=%d", forced_phase))
-            forced_phase = -1;
-        if (forced_phase >= 0)
-            cfg_phase = wrap(forced_phase);
+        cfg_phase     = sweep_phase(0, PHASES);
         quiet_inputs;
         rst_core_n = 1'b0;
         rst_obs_n  = 1'b0;
         rst_cfg_n  = 1'b0;
 
         // Resets are released together, RESET_PHASE after a clk_a rising edge
-        #(wrap(CLK_A_HALF + RESET_PHASE - RESET_HOLD) / 1000.0);
+        #((((CLK_A_HALF + RESET_PHASE - RESET_HOLD) % CLK_A_PERIOD + CLK_A_PERIOD) % CLK_A_PERIOD) / 1000.0);
         functional_reset;
         measuring = 1'b1;
 
@@ -517,36 +438,21 @@ module rate_switch_tb;
         end
         steady = 1'b0;
 
-        for (pair = 0; pair < SWITCH_PAIRS; pair = pair + 1) begin
-            if (forced_phase < 0)
-                set_cfg_phase(phase_to_b(pair));
+        // A switch each way at each cfg_clk phase
+        for (step = 0; step < PHASES; step = step + 1) begin
+            set_cfg_phase(sweep_phase(step, PHASES));
             switch_rate(1'b1);
-            if (forced_phase < 0)
-                set_cfg_phase(phase_to_a(pair));
             switch_rate(1'b0);
         end
 
-        // Bad input for the timing checks: the select falls at u_a_sync1 in
-        // steps of AIM_STEP ps before its clock edge, across its window
-        if ($test$plusargs("aim_at_sync")) begin
-            for (step = 0; step < AIM_STEPS; step = step + 1) begin
-                aim = CLK_A_HALF + $rtoi((a_clock_delay - latency_to_b) * 1000.0) - step * AIM_STEP;
-                $display("AIM a_to_b %.3f ns before u_a_sync1 clock", step * AIM_STEP / 1000.0);
-                set_cfg_phase(aim);
-                switch_rate(1'b1);
-                set_cfg_phase(phase_to_a(0));
-                switch_rate(1'b0);
-            end
-            set_cfg_phase(phase_to_b(SWITCH_PAIRS));
-        end
-
-        // rst_core_n at each phase of a running core clock, on clk_a and
-        // on clk_b, after which the core runs on clk_a
-        for (step = 0; step < RESET_PHASES; step = step + 1)
-            core_reset(1'b0, reset_phase(1'b0, step));
-        for (step = 0; step < RESET_PHASES; step = step + 1) begin
+        // rst_core_n asserted and released at each phase, with the core on
+        // clk_a and then on clk_b. The releases on clk_b fall half a step
+        // from those on clk_a. The core runs on clk_a after each reset.
+        for (step = 0; step < PHASES; step = step + 1)
+            core_reset(1'b0, sweep_phase(step, PHASES), sweep_phase(2 * step, 2 * PHASES));
+        for (step = 0; step < PHASES; step = step + 1) begin
             switch_rate(1'b1);
-            core_reset(1'b1, reset_phase(1'b1, step));
+            core_reset(1'b1, sweep_phase(step, PHASES), sweep_phase(2 * step + 1, 2 * PHASES));
             reg_read(ADDR_RATE, data);
             if (data[2:0] !== 3'b000) begin
                 $display("ERROR RATE %08h after a core reset on clk_b", data);
