@@ -77,8 +77,10 @@ checks: check-rate-switch check-scan-shift check-power
 # Rate switch
 # ==================================================================
 
-RATE_SWITCH_NETLIST ?= $(or $(CHECK_TREE),$(BUILD)/synth/$(DESIGN).v)
-RATE_SWITCH_CORNERS ?= slow fast
+RATE_SWITCH_NETLIST   ?= $(or $(CHECK_TREE),$(BUILD)/synth/$(DESIGN).v)
+RATE_SWITCH_CORNERS   ?= slow fast
+RATE_SWITCH_RTL       ?= $(SIM_RTL)
+RATE_SWITCH_CROSSINGS ?= signoff/$(DESIGN).toml
 
 # The first candidate found is probed: the NAND output stages, else the AND-OR switch and mux2 cell.
 RATE_SWITCH_PROBES = SWITCH_OUT=u_clocking.u_core_switch.u_out.Y,u_clocking.u_core_switch.u_or.X \
@@ -91,13 +93,18 @@ RATE_SWITCH_PROBES = SWITCH_OUT=u_clocking.u_core_switch.u_out.Y,u_clocking.u_co
 check-rate-switch: $(addprefix check-rate-switch-,$(RATE_SWITCH_CORNERS))
 
 # The raw shortest high and low pulse at the switch output is judged against half a clk_a period to the
-# picosecond, and the test-mux output is reported beside it, not judged. Timing checks are on, and any
-# violation fails the run. The bench locks cfg_clk and obs_clk to clk_a so that no crossing lands in a
-# flop's window, and RATE_SWITCH_PLUSARGS=+aim_at_sync steps the select into u_a_sync1's window.
+# picosecond, and the test-mux output is reported beside it, not judged. The bench sweeps the select,
+# rst_core_n, cfg_clk and obs_clk over a clk_b period. Timing checks are on and report only. The flops of
+# the synchronizer wrappers that sample an asynchronous signal by design (async_flops.txt, found in the
+# netlist from the RTL wrappers and held to the crossing list) are counted and not judged, and a
+# violation at any other flop fails the run.
 check-rate-switch-%:
 	@dir=$(CHECKS_DIR)/rate_switch/$*; rm -rf $$dir; mkdir -p $$dir; \
 	$(CHECK_PYTHON) tests/rate_switch/switch_probes.py $(RATE_SWITCH_NETLIST) $$dir/probes.vh $(RATE_SWITCH_PROBES) \
 	    > $$dir/probes.log 2>&1 || { cat $$dir/probes.log; echo "FAIL rate_switch $*: probes not found"; exit 1; }; \
+	$(CHECK_PYTHON) tests/rate_switch/async_flops.py $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_CROSSINGS) \
+	    $$dir/async_flops.txt $(RATE_SWITCH_RTL) > $$dir/async_flops.log 2>&1 \
+	    || { cat $$dir/async_flops.log; echo "FAIL rate_switch $*: synchronizer flops not found"; exit 1; }; \
 	$(call check_sdf,$(RATE_SWITCH_NETLIST),$*,$(call check_spef,$(RATE_SWITCH_NETLIST),$*),$$dir,rate_switch $*); \
 	$(CHECK_SIM) --top rate_switch_tb -sdf $(SDF_PICK_$*):rate_switch_tb.dut=$$dir/delays.sdf \
 	    -tchk_report $$dir/timing_checks.tsv $(RATE_SWITCH_PLUSARGS) -I $$dir -I tests/common \
@@ -106,7 +113,8 @@ check-rate-switch-%:
 	    || { tail -n 20 $$dir/sim.log; echo "FAIL rate_switch $*: simulator stopped, log $$dir/sim.log"; exit 1; }; \
 	$(call check_annotation,$$dir/sim.log,rate_switch $*); \
 	$(call check_timing,$$dir/sim.log,$$dir/timing_checks.tsv,$$dir/timing_checks.txt); \
-	$(CHECK_PYTHON) tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log $$dir/timing_checks.txt
+	$(CHECK_PYTHON) tests/rate_switch/judge.py $$dir/sim.log $* $(RATE_SWITCH_NETLIST) $$dir/sdf.log \
+	    $$dir/timing_checks.txt $$dir/timing_checks.tsv $$dir/async_flops.txt
 
 # ==================================================================
 # Scan shift
