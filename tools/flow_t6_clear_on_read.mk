@@ -66,9 +66,13 @@ clear-on-read: t6 clear-on-read-synth
 	@$(MAKE) --no-print-directory $(CLEAR_GDS)
 
 $(CLEAR_DIR)/patch/inputs.sha: FORCE
-	$(call stamp,$@,$(CLEAR_SYNTH) $(T6_DIR)/final/$(T6_DESIGN).v $(T6_DEF) flow/eco_spare_patch.py flow/eco_patch.py,)
+	$(call stamp,$@,$(CLEAR_SYNTH) $(T6_DIR)/final/$(T6_DESIGN).v $(T6_DEF) eco/clear_on_read/start.sha256 flow/eco_spare_patch.py flow/eco_patch.py,)
 
+# The metal layers of 2.1 must fit the base layers of release 2.0, so the rebuilt start layout is
+# held to the DEF and GDS of release 2.0 (eco/clear_on_read/start.sha256) before anything is patched.
 $(CLEAR_PATCH): $(CLEAR_DIR)/patch/inputs.sha
+	@cd $(T6_DIR)/final && sha256sum --check --strict --quiet $(CURDIR)/eco/clear_on_read/start.sha256 \
+	    || { echo "the rebuilt 2.0 layout differs from release 2.0 ($(T6_DIR)/final)"; exit 1; }
 	$(call run,$(CLEAR_DIR)/patch/patch.log,python3 flow/eco_spare_patch.py $(CLEAR_SYNTH) \
 	    $(T6_DIR)/final/$(T6_DESIGN).v $(T6_DEF) $@ $(CLEAR_DIR)/patch/report.txt 'u_regs.*')
 	@grep -E '^(changed|group|eco_spare_patch)' $(CLEAR_DIR)/patch/patch.log
