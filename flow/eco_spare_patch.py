@@ -180,7 +180,7 @@ def network_gates(node):
     return gates
 
 
-def find_network(onset, offset, divisors, budget, first=(), breadth=10):
+def find_network(onset, offset, divisors, budget, first=(), breadth=16):
     """A small NAND2/NOR2/INV network over divisor literals that is 1 on onset and 0 on offset.
     Each level tries the literals of the nets in first, which the mended net's old value is,
     then the few literals that settle most of what is left, with the smallest budget first."""
@@ -464,6 +464,33 @@ def main():
             frontier = following
             depth += 1
 
+        # Divisors draw only on the registers, ports and macros that the new netlist's inputs of the
+        # group read, so the network brings in no signal that the change does not need.
+        support = set()
+        for name in group:
+            support |= new_logic.cone(new.pin_net[(name, "D")])[1]
+        inside = {}
+
+        def within(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in inside:
+                    stack.pop()
+                    continue
+                if current not in routed_logic.gate:
+                    inside[current] = routed_logic.free.get(current, f"undriven/{current}") in support
+                    stack.pop()
+                    continue
+                inputs = list(routed_logic.gate[current][2].values())
+                missing = [input_net for input_net in inputs if input_net not in inside]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                inside[current] = all(inside[input_net] for input_net in inputs)
+                stack.pop()
+            return inside[net]
+
         options = []
         for net in candidates:
             pins = []
@@ -505,7 +532,7 @@ def main():
                 continue
             divisors = []
             for other in routed_logic.gate.keys() | set(routed_logic.free):
-                if other in passed or other in routed.ports or other.startswith("clknet"):
+                if other in passed or other in routed.ports or other.startswith("clknet") or not within(other):
                     continue
                 if other not in routed.driver:
                     continue
