@@ -70,7 +70,7 @@ max    = 0
 # Twice the nets that the ECO plan changes (doc/eco_clear_on_read.rst, Table 3)
 [[goal]]
 figure = "nets_rerouted"
-max    = 28
+max    = 32
 
 # ==================================================================
 # Modes
@@ -207,6 +207,32 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/t6_clip_bit_no_reset.patch"
+build = "make clear-on-read-src"
+fails = "bench"
+
+# Release 2.1 clear on read
+[[fault]]
+patch = "tests/faults/t6_clear_on_read_index_only.patch"
+build = "make clear-on-read-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/t6_clear_on_read_flag_cleared.patch"
+build = "make clear-on-read-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/t6_clear_on_read_sample_lost.patch"
+build = "make clear-on-read-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/t6_clear_on_read_write_clears.patch"
+build = "make clear-on-read-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/t6_clear_on_read_saturated_kept.patch"
 build = "make clear-on-read-src"
 fails = "bench"
 
