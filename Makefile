@@ -123,6 +123,7 @@ ci:
 	    "early=$(MAKE) --no-print-directory early" \
 	    -- \
 	    "t6-design=$(MAKE) --no-print-directory t6-src && signoff run signoff/$(T6_DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_t6" \
+	    "clear-design=$(MAKE) --no-print-directory clear-on-read-src && signoff run signoff/$(T6_DESIGN)_clear_on_read.toml --only lock,design,bench --out $(BUILD)/ci/signoff_clear_on_read" \
 	    "t6-flow=$(MAKE) --no-print-directory t6-ci-flow" \
 	    "t6-equiv=$(MAKE) --no-print-directory t6-ci-equiv" \
 	    "t6-early=$(MAKE) --no-print-directory t6-early" \
