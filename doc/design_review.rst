@@ -245,3 +245,68 @@ signed off. Table 3 lists both sets.
 
 The derivative's bench also runs the planted faults of 1.0 and of the clip
 flag (CR-1 and CR-2, in ``tests/faults/t6_clip_*.patch``) in its sign-off.
+
+5 Release 2.1 clear on read
+===========================
+
+The plan of the metal-only revision (Specification, section 11) was reviewed
+with the architecture plan, which gave DR-E1 to DR-E5. The written ECO plan,
+the 2.1 ECO Plan, was then reviewed against the requirements alone, before the
+layout that is signed off was built, and gave ER-1 to ER-9. Table 4 lists both
+sets.
+
+.. table:: Table 4. Findings on release 2.1
+
+   ===== ============================ ============================================== ======== ============================================== ========================
+   ID    Finding                      Failing case                                   Severity Fix or reason for none                         Covered by
+   ===== ============================ ============================================== ======== ============================================== ========================
+   DR-E1 The read strobe aliases      a clear built from the index 0x0A select       high     the clear decodes all twelve address bits and  bench reads of 0x10A,
+         other addresses              fires on reads of 0x10A to 0x30A, 0x40A and             reads only                                     0x40A, 0x80A and a write
+                                      0x80A, and one from the read-data load                                                                 of 0x00A while clipping;
+                                      enable fires on a write to 0x00A                                                                       planted faults
+                                                                                                                                             index_only and
+                                                                                                                                             write_clears
+   DR-E2 The cfg-reset loss window    a read issued up to two core cycles before     high     the window is stated at the ports, from        bench ``rst_cfg_n`` in
+         is wrong at both ends        ``rst_cfg_n`` is synchronized still clears,             ``cfg_req`` rising until ``cfg_ack`` is        mid-access, either
+                                      and ``rst_cfg_n`` in the ``cfg_ack`` cycle              sampled (Interface Specification, section      outcome in the window
+                                      clears the acknowledge first                            3.6)                                           only
+   DR-E3 A per-register change puts   each count bit's input out to a spare cell     high     the change is made at the count's clear,       patch derivation (E3),
+         sixteen detours on the       and back, 0.45 to 0.6 ns on 1.1's worst                 split from ``CLIPPED``'s; the counter's 2.0    paths through the spare
+         counter                      mode A path; the removed-register check                 slack read first (+2.58 ns); spare flops left  cells (ECO Plan, Table
+                                      stops on the spare flops                                out of the register comparison                 4), 2.1 sign-off slack
+   DR-E4 The rate-switch timing-check ``rst_core_n`` clears ``u_a_sync1``, and    medium   stages whose input falls with the clear of     rate-switch check at
+         list misses the switch's     ``u_a_sync2`` samples the falling level on              the stage before are listed with the first     every phase (R13) on
+         second stages                a ``clk_a`` edge                                        stages, from the wrappers, with the reason     1.0, 1.1, 2.0 and 2.1
+   DR-E5 The derivative's mutant      the 1.0 proofs take 987 s of CI's time, and    medium   the derivative's cases run from ``make         ``make check-mutants``
+         proofs would push CI to      the engine and block proofs alone 746 s                 signoff``, not CI; the README says so          on the derivative (R14)
+         about 29 minutes
+   ER-1  The quoted RTL change does   the quote declared ``clear_count`` but showed  high     the whole change is quoted; the patch itself   patch derivation finds
+         not reach the counter        no use of it                                            changes the counter's clear                    the 16 count inputs
+                                                                                                                                             changed (E3)
+   ER-2  Nothing holds the rebuilt    a tool or flow change renumbers nets or moves  high     the rebuilt 2.0 DEF and GDS are held to the    ``make clear-on-read``
+         start to release 2.0         a cell, and the metal layers no longer fit              release's SHA-256 sums before the patch is     (a changed sum stops it)
+                                      the released base layers                                derived                                        and ``[frozen]``
+                                                                                                                                             base_layers
+   ER-3  A cfg reset after the read   the count is cleared and ``cfg_ack`` cleared   medium   none to the logic: the outcome is the one      bench ``rst_cfg_n`` in
+         is executed loses the count  before the host samples it                              stated at the ports (DR-E2)                    mid-access
+   ER-4  A clip in the cycle of the   the clear was taken to drop the sample         medium   none: the clear loads that cycle's sample, as  bench read in a counting
+         clearing read is lost        counted in its cycle                                    the RTL and the proof of the network show;     cycle; planted fault
+                                                                                              the plan now says so                           sample_lost
+   ER-5  A cfg-domain pin reaches     the first network used the next value of       medium   divisors read only the registers, ports and    patch derivation (E3),
+         the count through the        ``access_write``, which passes the                      macros that the new logic reads                2.1 sign-off crossings
+         network                      ``cfg_write`` pin while a request is taken
+   ER-6  Table 1's bit column mixes   ``read_data`` 4 read as a width                low      column states the bits                         ECO Plan, Table 1
+         width and index
+   ER-7  The unloaded cell's wire     the net of the unloaded cell is rerouted, so   low      text corrected; the cell's faults are counted  ECO Plan, section 3
+         and coverage                 no stub remains                                         as a coverage cost
+   ER-8  Path table not at sign-off   nominal RC labelled as corners, and a shift    low      source and path named; sign-off repeats them   2.1 sign-off slack
+         corners                      row from another path                                   with its own extraction
+   ER-9  Rerouting every changed net  paths to the old loads of reused nets change   low      the block's worst slacks cover every path,     2.1 sign-off slack and
+         changes unreported paths     and ``CLIPPED``'s path gets faster                      those included; sign-off times all of them     hold
+   ===== ============================ ============================================== ======== ============================================== ========================
+
+Checked and holding: the group 0 network against the RTL for every input (the
+proof), writes and addresses outside the register window, a read dropped by a
+synchronized cfg reset, the read value taken in the cycle of the clear,
+``rst_core_n`` at every phase of a read, the reach and fanout of the spare
+cells and tie cells, and the chains and scan observability.

@@ -1226,4 +1226,48 @@ The lock holds one limits file for ``flamingo_dpd`` and one for
 ``flamingo_dpd_t6``, and every configuration checks both. A release commit
 older than the derivative holds no copy of the second file, so the releases
 are rebuilt and signed off at the head commit, which holds the sources of 1.0
-and 1.1 unchanged. ``make signoff`` builds and signs off the three layouts.
+and 1.1 unchanged. ``make signoff`` builds and signs off the three layouts, and with release 2.1
+the four of section 11.
+
+11 Metal-only revision: clear on read (release 2.1)
+===================================================
+
+Release 2.1 of ``flamingo_dpd_t6`` makes a read of ``CLIP_COUNT`` at exactly
+0x00A clear the count in the core cycle in which it is executed, and reads
+``ID`` version 3 (0x44504436), as the Interface Specification, section 3.6,
+defines. It is made in the metal layers alone on the routed 2.0 database, with
+the spare cells of section 10.5. Block name, ports, pins, clocks, modes,
+constraints and every target are those of 2.0.
+
+11.1 Sources
+------------
+
+``rtl/``, ``tb/``, ``eco/clip/``, ``eco/t6/`` and the earlier configurations
+stay as released. The 2.1 patches in ``eco/clear_on_read/`` apply on top of the
+derivative's built sources, and make builds the start database with ``make
+t6``, holds it to release 2.0's DEF and GDS by their SHA-256 sums, and applies
+the ECO to it.
+
+11.2 Change and spare cells
+---------------------------
+
+The change is made at the count's clear, split from ``CLIPPED``'s, and not at
+each count register's input. One spare MUX2 sits in each cluster and few
+clusters lie within 300 um of the register file, so a new driver for each of
+the sixteen count inputs would put a detour of about half a nanosecond on the
+counter's increment path, 1.1's worst mode A path. On 2.0 that path has
++2.58 ns at the slow corner. The logic difference is derived from the
+resynthesized patched RTL, mapped onto NAND2, NOR2 and inverter masters of the
+nearest clusters, and proved equal to it. The 2.1 ECO Plan gives the cells,
+nets and timing. No cell is added, removed, resized or moved, and the
+TopMetal1 straps stay as drawn.
+
+11.3 Sign-off
+-------------
+
+The configuration ``flamingo_dpd_t6_clear_on_read`` includes the derivative's
+locked limits, with a ``[frozen]`` table on ports, base layers, pins, pin
+order, outline and clock tree, and goals of no cell added, removed, resized or
+moved and at most twice the changed nets rerouted. Equivalence is judged
+against the resynthesized patched RTL. ``make signoff`` builds and signs off
+the four layouts.
