@@ -42,6 +42,7 @@ its cause and fix, is in the file named in the last column.
    S12    4e5b45b    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s12_make_signoff_three.rst``
    S12    4e5b45b    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s12_make_signoff_three.rst``
    S13    41ff437    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s12_make_signoff_three.rst``
+   R13    d35cebf    netlist checks  n/a       n/a       n/a       n/a        n/a   n/a          ``r13_rate_switch_phases.rst``
    R14    87099f4    proofs, 2.0     n/a       n/a       n/a       n/a        n/a   n/a          ``r14_t6_mutant_proofs.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
