@@ -138,7 +138,6 @@ module rate_switch_tb;
     // Select crossings
     // ==================================================================
 
-    real clk_a_fall;
     real clk_b_rise;
     real a_sample;
     real b_sample;
@@ -151,9 +150,6 @@ module rate_switch_tb;
         a_pending = 1'b0;
         b_pending = 1'b0;
     end
-
-    always @(negedge clk_a)
-        clk_a_fall = $realtime;
 
     always @(posedge clk_b)
         clk_b_rise = $realtime;
