@@ -250,7 +250,8 @@ flag (CR-1 and CR-2, in ``tests/faults/t6_clip_*.patch``) in its sign-off.
 ===========================
 
 The plan of the metal-only revision (Specification, section 11) was reviewed
-with the architecture plan, which gave DR-E1 to DR-E5. The written ECO plan,
+with the architecture plan, which gave DR-E1 to DR-E5. The rate-switch check
+at every phase of DR-E4 then showed DR-E6. The written ECO plan,
 the 2.1 ECO Plan, was then reviewed against the requirements alone, before the
 layout that is signed off was built, and gave ER-1 to ER-9. Table 4 lists both
 sets.
@@ -274,7 +275,7 @@ sets.
          sixteen detours on the       and back, 0.45 to 0.6 ns on 1.1's worst                 split from ``CLIPPED``'s; the counter's 2.0    paths through the spare
          counter                      mode A path; the removed-register check                 slack read first (+2.58 ns); spare flops left  cells (ECO Plan, Table
                                       stops on the spare flops                                out of the register comparison                 4), 2.1 sign-off slack
-   DR-E4 The rate-switch timing-check ``rst_core_n`` clears ``u_a_sync1``, and    medium   stages whose input falls with the clear of     rate-switch check at
+   DR-E4 The rate-switch timing-check ``rst_core_n`` clears ``u_a_sync1``, and       medium   stages whose input falls with the clear of     rate-switch check at
          list misses the switch's     ``u_a_sync2`` samples the falling level on              the stage before are listed with the first     every phase (R13) on
          second stages                a ``clk_a`` edge                                        stages, from the wrappers, with the reason     1.0, 1.1, 2.0 and 2.1
    DR-E5 The derivative's mutant      the 1.0 proofs take 987 s of CI's time, and    medium   the derivative's cases run from ``make         ``make check-mutants``
@@ -301,6 +302,12 @@ sets.
          and coverage                 no stub remains                                         as a coverage cost
    ER-8  Path table not at sign-off   nominal RC labelled as corners, and a shift    low      source and path named; sign-off repeats them   2.1 sign-off slack
          corners                      row from another path                                   with its own extraction
+   DR-E6 The core reset's assertion   ``rst_core_n`` asserted 0.25 to 3.0 ns before  medium   none in any release, whose RTL is frozen: the  rate-switch check at
+         lets one more core clock     a rising edge of the selected clock; that               registers involved are cleared by the same     every phase (R13) fails
+         edge through                 edge still passes the switch, and flops                 reset, and the clock-gate latch's short        on these flops on every
+                                      behind cleared flops (``orphan``,                       ``clk_act`` pulse falls while the actuator is  layout; listed in
+                                      ``access_addr``, ``rec_clk_en``, the                    held in reset; stopping the core clock         ``signoff/pending``
+                                      actuator's clock-gate latch) fail setup                 before the reset spreads needs its own review
    ER-9  Rerouting every changed net  paths to the old loads of reused nets change   low      the block's worst slacks cover every path,     2.1 sign-off slack and
          changes unreported paths     and ``CLIPPED``'s path gets faster                      those included; sign-off times all of them     hold
    ===== ============================ ============================================== ======== ============================================== ========================

@@ -586,6 +586,17 @@ simulation no switch in either direction, and no assertion of ``rst_core_n``,
 may give a pulse on the switch output shorter than half a ``clk_a`` period
 (4.069 ns).
 
+``rst_core_n`` clears the switch's first stages at once, but the enable that
+they feed falls only at the next falling edge of the selected clock. An
+assertion in the clock's low time therefore lets one more rising edge through
+to the core while the asserted reset is still spreading through the reset
+tree, and an assertion in its high time lets none. Flops whose data follows
+flops that the reset has already cleared can see their data change inside
+their setup window on that edge. The registers involved are cleared by the same
+reset, but the actuator's clock-gate latch may pass a short pulse to
+``clk_act`` while the actuator is held in reset. The rate-switch check drives
+the reset at every phase and reports these checks (run R13).
+
 5.4 Modes
 ---------
 
