@@ -53,3 +53,21 @@ flamingo_dpd_t6,setup_slack_ns,0.629303
 flamingo_dpd_t6,synth_cells,52853
 flamingo_dpd_t6,timed_endpoints,31542
 flamingo_dpd_t6,wire_length_um,2.92038e+06
+flamingo_dpd_t6_clear_on_read,bench_latency_cycles,9
+flamingo_dpd_t6_clear_on_read,bench_load_end_ns,274104
+flamingo_dpd_t6_clear_on_read,bench_load_start_ns,11354.5
+flamingo_dpd_t6_clear_on_read,bench_reduce_cycles,29108
+flamingo_dpd_t6_clear_on_read,bench_sample_cycles,2
+flamingo_dpd_t6_clear_on_read,cell_area_um2,783536
+flamingo_dpd_t6_clear_on_read,core_area_um2,2.26252e+06
+flamingo_dpd_t6_clear_on_read,die_area_um2,2.35583e+06
+flamingo_dpd_t6_clear_on_read,excepted_endpoints,858
+flamingo_dpd_t6_clear_on_read,exceptions,32
+flamingo_dpd_t6_clear_on_read,hold_slack_ns,0.05723
+flamingo_dpd_t6_clear_on_read,max_delays_ns,92.828
+flamingo_dpd_t6_clear_on_read,period_ns,8.138
+flamingo_dpd_t6_clear_on_read,power_mw,65.4974
+flamingo_dpd_t6_clear_on_read,setup_slack_ns,0.62931
+flamingo_dpd_t6_clear_on_read,synth_cells,53040
+flamingo_dpd_t6_clear_on_read,timed_endpoints,31542
+flamingo_dpd_t6_clear_on_read,wire_length_um,2.9214e+06
