@@ -869,17 +869,87 @@ flops, 1.96 mW in the clock network and 0.07 mW in the combinational cells.
 - The shortest raw pulse at the switch output is 4.069 ns at the slow corner
   and 4.068 ns at the fast corner against 4.069 ns, missed by 1 ps at the fast
   corner, as on 1.0 and 1.1 at both (``signoff/pending``, runs R12 and S11).
-  The same check also fails at the slow corner on two setup checks of
-  synchronizer flops, ``u_clocking.u_core_switch.u_a_sync1`` (0.104 ns short)
-  and ``u_clocking.u_rst_core.u_stage2`` (0.044 ns short): the check's select
-  and reset phases were chosen on the 1.0 layout, and on the derivative's
-  delays a select change and a core reset fall inside those flops' windows.
-  Both flops sample an asynchronous input, but the check judges every timing
-  check, and its phases were not chosen again for the derivative.
+  Since run R13 the rate-switch check drives every asynchronous input at 65
+  phases over a ``clk_b`` period and judges every timing check outside the
+  synchronizer flops. The pulse figures stand, and the check fails on setup
+  checks of core flops behind the core reset's assertion, the actuator's
+  clock-gate latch among them (Design Review, DR-E6).
 - The SRAMs are black boxes to LVS and DRC, and every corner's parasitics come
   from the kit's one nominal set of extraction rules, as for 1.0.
 - The five survivors of the sign-off's mutant check on the derivative are the
-  ones of 1.0, and ``make check-mutants`` answers them on the 1.0 RTL; no
-  proof was run on the derivative's RTL.
+  ones of 1.0. ``make check-mutants`` proves four of them on the derivative's
+  RTL as on 1.0's (run R14), and survivor 28, the switch's clock inverter, is
+  caught by the rate-switch check on a netlist with that change, outside any
+  automatic run.
 - The extra-rule DRC, the 1.0 and 1.1 rebuilds at the head commit and the
   derivative's rebuild from a clean checkout are in run S12, not S11.
+
+10 Release 2.1, clear on read
+=============================
+
+Release 2.1 is a metal-only revision of ``flamingo_dpd_t6``. A read of
+``CLIP_COUNT`` at exactly 0x00A returns the count and clears it in the same
+core cycle, so software that sums its reads loses no clipped sample, and
+``ID`` reads 0x44504436 (Interface Specification, section 3.6). Block name,
+ports, pins, clocks, modes, constraints, scan chains and every other register
+are those of release 2.0, and section 9 holds for it except where this section
+says otherwise. Its ECO plan is the 2.1 ECO Plan. Unless a figure names
+another run, it comes from run S14, the sign-off and the project's checks on
+the 2.1 layout (``runs/s14_clear_on_read_signoff.rst``).
+
+10.1 What software sees
+-----------------------
+
+Table 20 lists the differences at the register port.
+
+.. table:: Table 20. Register differences of release 2.1
+
+   ================================ ======================== ==========================================
+   Access                           Release 2.0              Release 2.1
+   ================================ ======================== ==========================================
+   Read ``ID`` (0x000)              0x44504426               0x44504436
+   Read ``CLIP_COUNT`` (0x00A)      count, unchanged         count, then cleared in the same cycle
+   Write 0x00A                      ignored                  ignored
+   Read 0x10A to 0x30A, 0x40A and   no effect on the count   no effect on the count
+   the other aliases
+   ``STATUS`` write with bit 8      clears flag and count    clears flag and count
+   ================================ ======================== ==========================================
+
+``CLIPPED`` and its interrupt stay set until the ``STATUS`` write clears them.
+A driver that read the count and then cleared it with a ``STATUS`` write still
+works, but loses the samples counted between the two accesses as on 2.0. A
+driver for 2.1 reads ``ID`` first and, on version 3, sums the reads of
+``CLIP_COUNT``. A read cut by ``rst_cfg_n``, from the rise of ``cfg_req``
+until ``cfg_ack`` is sampled, may clear the count without returning it.
+
+10.2 Views and layout
+---------------------
+
+``make clear-on-read`` rebuilds release 2.0 with ``make t6``, checks its DEF
+and GDS against release 2.0's SHA-256 sums, derives the change from the
+resynthesized patched RTL and applies it to the routed 2.0 database on spare
+cells. ``make clear-on-read-views`` writes the views into
+``build/t6_clear_on_read/views``, and ``make clear-on-read-views-commit``
+copies the LEF, timing models and constraints into
+``views/t6_clear_on_read/``, which the 2.1 sign-off
+(``signoff/flamingo_dpd_t6_clear_on_read.toml``) compares with the next build.
+The LEF equals 2.0's. Only Metal1 to Metal5 and their vias differ from
+release 2.0: no cell is added, removed, resized or moved, and the base layers,
+pins, outline, clock tree and the grid's TopMetal1 straps are those of 2.0.
+
+10.3 Spare cells left
+---------------------
+
+The change takes five spare cells: three ``sg13g2_nand2_2`` in clusters
+``spare_05_04`` and ``spare_05_05`` for the count's clear, and an
+``sg13g2_nand2_2`` and an ``sg13g2_inv_2`` in ``spare_04_05`` for the ``ID``
+bit. 515 spare cells stay for later changes, with their inputs on their ties.
+The inverter ``u_regs._2393_`` of 2.0 is left without a load, with its input
+on the logic. Table S2 below marks the cells used.
+
+.. include:: spare_cells_t6_clear_on_read.rst
+
+10.4 Known limitations
+----------------------
+
+Those of section 9.8 hold for 2.1. The switch is untouched by the change.
