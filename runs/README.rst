@@ -44,6 +44,9 @@ its cause and fix, is in the file named in the last column.
    S13    41ff437    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s12_make_signoff_three.rst``
    R13    d35cebf    netlist checks  n/a       n/a       n/a       n/a        n/a   n/a          ``r13_rate_switch_phases.rst``
    R14    87099f4    proofs, 2.0     n/a       n/a       n/a       n/a        n/a   n/a          ``r14_t6_mutant_proofs.rst``
+   E2     11c44e4    ECO, routed     +0.431    0.000     +0.032    0          0     783,536      ``e2_clear_on_read_eco.rst``
+   E3     e50013b    ECO, routed     +0.431    0.000     +0.032    0          0     783,536      ``e2_clear_on_read_eco.rst``
+   S14    a70123f    sign-off, 2.1   +0.629    0.000     +0.057    0          0     783,536      ``s14_clear_on_read_signoff.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
