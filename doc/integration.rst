@@ -630,7 +630,7 @@ them:
 =============
 
 Release 1.1 adds the output clip flag and count as an ECO on the routed 1.0
-layout (Release Notes, section 2). The ports, pins, outline, supply straps and
+layout (Release Notes, section 3). The ports, pins, outline, supply straps and
 constraints are those of release 1.0, and sections 1 to 7 hold for both
 releases except where this section says otherwise.
 
@@ -793,7 +793,7 @@ section 10.4). Table 17 gives the figures of the clock tree check.
 
 The port budgets, the reference pins of the constraints and the timing models
 follow sections 3.3 and 3.4. The sign-off slacks of the derivative are in
-Table 1 of the Release Notes.
+Table 2 of the Release Notes.
 
 9.5 Test
 --------

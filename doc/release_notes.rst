@@ -2,10 +2,83 @@
 Flamingo-DPD Release Notes
 ===========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Change
+----------
+
+Release 2.1 is a metal-only revision of ``flamingo_dpd_t6``. A read of
+``CLIP_COUNT`` at exactly 0x00A returns the count held in the core cycle in
+which it is executed and clears it at the end of that cycle, so software that
+sums its reads loses no clipped sample. A sample counted in the read's cycle
+is counted after the clear. ``CLIPPED`` stays until its W1C write, a ``STATUS``
+write with bit 8 still clears both, and no other access clears the count.
+``ID`` reads 0x44504436 (Interface Specification, section 3.6). Block name,
+ports, pins, clocks, modes, constraints, scan chains and every other register
+are those of release 2.0 (Integration Notes, section 10).
+
+1.2 How it was made
+-------------------
+
+The RTL and testbench changes are patches in ``eco/clear_on_read/``, which make
+applies to copies of the derivative's built sources. ``make clear-on-read``
+rebuilds release 2.0, holds its DEF and GDS to release 2.0's SHA-256 sums,
+derives the logic difference from the resynthesized patched RTL, maps it onto
+five spare cells of three clusters (four ``sg13g2_nand2_2`` and an
+``sg13g2_inv_2``), cuts their inputs from the tie cells and routes the 16
+changed nets on Metal1 to Metal5 (run E3). The change is made at the count's
+clear, split from ``CLIPPED``'s, and at the one read-data bit that the ``ID``
+version changes. No cell is added, removed, resized or moved. The 2.1 ECO Plan
+gives the cells, nets and timing, and the Design Review, section 5, the
+findings of its review.
+
+1.3 Figures
+-----------
+
+Table 1 sets release 2.1 against 2.0. The figures of 2.1 come from run S14,
+the sign-off and the project's checks on the layout of run E3.
+
+.. table:: Table 1. Release 2.1 against 2.0
+
+   ======================================= ================ ================
+   Figure                                  2.0              2.1
+   ======================================= ================ ================
+   Setup, ``mode_a``, slow / fast          +0.629 / +2.991  +0.629 / +2.991
+   Setup, ``mode_b``, slow / fast          +5.293 / +6.816  +5.295 / +6.816
+   Setup, ``shift``, slow / fast           +1.406 / +2.883  +1.406 / +2.883
+   Hold, worst mode, slow / fast           +0.221 / +0.057  +0.221 / +0.057
+   Insertion delay, A slow (ns)            2.058            2.058
+   Idle share of full-load power           7.9%             7.9%
+   Full-load power with SRAMs              65.59 mW         65.50 mW
+   Static IR drop                          0.12%            0.12%
+   Cells added, removed, resized, moved    n/a              0, 0, 0, 0
+   Nets rerouted (goal at most 32)         n/a              19
+   Spare cells left                        520              515
+   Shortest switch output pulse (ns)       4.069 / 4.068    4.069 / 4.068
+   ======================================= ================ ================
+
+The hand-off views are those of Table 3 under ``build/t6_clear_on_read`` and
+``views/t6_clear_on_read/``. The LEF equals 2.0's.
+
+1.4 Limits
+----------
+
+Release 2.1 is not signed off either. Its sign-off passes with 32 checks (run
+S14), but the rate-switch target of 2.0 stands, since the change leaves the
+switch as it was: 4.068 ns against 4.069 ns at the fast corner. Since run R13
+the rate-switch check drives every asynchronous input at 65 phases and fails
+on every layout on setup checks of core flops behind the core reset's
+assertion, the actuator's clock-gate latch among them (Design Review, DR-E6).
+Both stand in ``signoff/pending``. A ``CLIP_COUNT`` read cut by ``rst_cfg_n``
+may clear the count without returning it, as the specification states. The
+inverter that the change leaves without a load costs one cell of scan
+coverage.
+
+2 Release 2.0
+=============
+
+2.1 Change
 ----------
 
 Release 2.0 is a second block, ``flamingo_dpd_t6``, for products that need the
@@ -20,7 +93,7 @@ specification are those of release 1.1; the LEF macro, GDS top cell, netlist
 top and timing models are named ``flamingo_dpd_t6``, so both blocks can stand
 in one chip library (Integration Notes, section 9).
 
-1.2 How it was made
+2.2 How it was made
 -------------------
 
 The derivative is built under ``build/t6`` from copies of the released RTL,
@@ -38,16 +111,16 @@ limits of the specification and holds the die-area goal of the outline. Its
 pins stand at 1.0's places scaled with the edges. The design is in the
 Specification, section 10, and its review in the Design Review, section 4.
 
-1.3 Figures
+2.3 Figures
 -----------
 
-Table 1 sets release 2.0 against 1.1. The figures of 2.0 come from run S11,
+Table 2 sets release 2.0 against 1.1. The figures of 2.0 come from run S11,
 the sign-off and the project's checks on the layout built at commit 4e5b45b;
 the clean-checkout ``make signoff`` S12 rebuilt that layout byte for byte and
 gave the same figures, and run S13 signed it off at the release commit
 41ff437. Those of 1.1 come from run S10.
 
-.. table:: Table 1. Release 2.0 against 1.1
+.. table:: Table 2. Release 2.0 against 1.1
 
    ======================================= ================ ================
    Figure                                  1.1              2.0
@@ -73,9 +146,9 @@ gave the same figures, and run S13 signed it off at the release commit
    ======================================= ================ ================
 
 Slack is in nanoseconds, sign-off's, with extracted parasitics and 5% OCV.
-Table 2 lists the derivative's hand-off views.
+Table 3 lists the derivative's hand-off views.
 
-.. table:: Table 2. Hand-off views of release 2.0
+.. table:: Table 3. Hand-off views of release 2.0
 
    ============================================ ====================== ==============
    View                                         Where                  Committed
@@ -89,7 +162,7 @@ Table 2 lists the derivative's hand-off views.
    Spare-cell list                              ``doc/``               yes
    ============================================ ====================== ==============
 
-1.4 Limits
+2.4 Limits
 ----------
 
 Release 2.0 is not signed off either. Its sign-off passes with 32 checks at
@@ -108,14 +181,14 @@ stands in ``signoff/pending``.
   the 1.0 RTL only.
 - The spare cells add 7,040 um2 and 40 flop clock pins to the cfg root; their
   inputs are tied low and their outputs open (Integration Notes, section 9.6).
-- The other limits of release 1.0 (section 3.4) stand, except that the clip
+- The other limits of release 1.0 (section 4.4) stand, except that the clip
   logic is on the scan chains and the reduction target is met in the bench
   with six built and active terms.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 adds an output clip flag and count to release 1.0. The actuator's
@@ -128,7 +201,7 @@ output samples, and ``ID`` version 2 (Interface Specification, section 3.6).
 Nothing else of the block's function, ports, pins, timing constraints or modes
 changes.
 
-2.2 How it was made
+3.2 How it was made
 -------------------
 
 Release 1.1 is a functional ECO on the routed 1.0 database, as a late change to
@@ -146,14 +219,14 @@ its own sign-off configuration, ``signoff/flamingo_dpd_clip.toml``, with the
 same locked limits, a frozen table on the 1.0 layout and goals of at most 300
 cells added and none moved.
 
-2.3 Figures
+3.3 Figures
 -----------
 
-Table 3 compares the ECO layout with release 1.0. The figures of both come from
+Table 4 compares the ECO layout with release 1.0. The figures of both come from
 the sign-off and the project's checks of run S10, a ``make signoff`` from a
 clean checkout that built both layouts.
 
-.. table:: Table 3. Release 1.1 against 1.0
+.. table:: Table 4. Release 1.1 against 1.0
 
    ======================================= ================ ================
    Figure                                  1.0              1.1
@@ -173,7 +246,7 @@ clean checkout that built both layouts.
 Slack is in nanoseconds, sign-off's, with extracted parasitics and 5% OCV; the
 hold figures of ``shift`` are +0.326 and +0.104 ns on both layouts.
 
-2.4 Limits
+3.4 Limits
 ----------
 
 Release 1.1 is not signed off either. The rate-switch pulse is missed by 1 ps
@@ -183,12 +256,12 @@ so the clip logic is not covered by scan test, and in a capture cycle they are
 unknown sources to a pattern generator. The setup slack of ``mode_a`` falls
 from +0.612 ns to +0.442 ns, on the new count register's increment path, and
 the core insertion delay rises by 4 ps to 2.684 ns, inside
-its 2.7 ns limit. The other limits of release 1.0 (section 3.4) stand.
+its 2.7 ns limit. The other limits of release 1.0 (section 4.4) stand.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``flamingo_dpd`` is the Volterra predistortion actuator and
@@ -200,18 +273,18 @@ a release run of the sign-off on the same layout.
 Release 1.0 is not signed off. The sign-off command passes, but one target of
 the specification is missed by 1 ps and stands in ``signoff/pending``: the
 shortest raw pulse at the clock switch output during a rate switch is 4.068 ns
-against half a ``clk_a`` period, 4.069 ns (section 3.4).
+against half a ``clk_a`` period, 4.069 ns (section 4.4).
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the RTL and its testbench, the constraints of ``mode_a``,
 ``mode_b`` and ``shift``, the flow from synthesis to GDS with its ECO stage,
 the sign-off configuration, the project's own checks and the documents. The
 views that chip integration receives are built by ``make views`` from the
-final layout. Table 4 lists them.
+final layout. Table 5 lists them.
 
-.. table:: Table 4. Hand-off views
+.. table:: Table 5. Hand-off views
 
    ============================================ ====================== ==============
    View                                         Where                  Committed
@@ -229,13 +302,13 @@ final layout. Table 4 lists them.
 The committed views are compared with the ones just built by the sign-off's
 rebuilt check.
 
-3.3 Measured figures
+4.3 Measured figures
 --------------------
 
-Table 5 gives the main figures of run S5. Table 1 of the README sets every
+Table 6 gives the main figures of run S5. Table 1 of the README sets every
 target against its result.
 
-.. table:: Table 5. Figures of run S5
+.. table:: Table 6. Figures of run S5
 
    ========================================== ==========================================
    Figure                                     Value
@@ -254,7 +327,7 @@ target against its result.
    Cells after synthesis                      40,998
    ========================================== ==========================================
 
-3.4 Known limits and open items
+4.4 Known limits and open items
 -------------------------------
 
 - The shortest raw pulse at the switch output is 4.068 ns at the slow and fast
@@ -274,7 +347,7 @@ target against its result.
 - The parasitics of every corner come from the kit's one nominal set of
   extraction rules.
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 From a clean checkout with the installed tools and the kit::
