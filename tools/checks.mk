@@ -205,7 +205,9 @@ check-selftest:
 
 # A bad switch must leave a pulse under 4 ns, far below what the clock cells' rise and fall skew takes
 # off a half period. With the enables cleared by the reset pin, that pulse must follow a rst_core_n
-# assertion. The aimed run steps the select across u_a_sync1's setup window on the good netlist.
+# assertion. With the second stage of u_req_sync fed from its first stage's D, that flop samples the
+# cfg_clk request itself and drops off the synchronizer list. The good netlist also fails on core flops
+# after rst_core_n assertions, so the run must show judged violations at that flop by name.
 	@$(CHECK_PYTHON) tests/rate_switch/make_bad_switch.py $(RATE_SWITCH_NETLIST) bypass $(SELFTEST_DIR)/bad_switch.v
 	@tests/common/expect_fail.sh "FAIL rate_switch slow: shortest pulse [0-3]\.[0-9]+ ns" $(SELFTEST_DIR)/rate_switch.log \
 	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR) \
@@ -225,11 +227,23 @@ check-selftest:
 	        $(MAKE) --no-print-directory check-rate-switch-$$corner CHECKS_DIR=$(SELFTEST_DIR)/reset \
 	        RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/reset_switch.v || exit 1; \
 	done
-	@tests/common/expect_fail.sh "FAIL rate_switch slow: [0-9]+ timing-check violations \([1-9][0-9]* on standard cells" \
-	    $(SELFTEST_DIR)/rate_switch_aim.log \
-	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR)/aim RATE_SWITCH_PLUSARGS=+aim_at_sync
-	@grep -q "^    setup u_clocking\.u_core_switch\.u_a_sync1 " $(SELFTEST_DIR)/rate_switch_aim.log \
-	    || { echo "FAIL selftest: no setup violation on u_a_sync1 from the aimed select"; exit 1; }
+	@$(CHECK_PYTHON) tests/rate_switch/make_bad_synchronizer.py $(RATE_SWITCH_NETLIST) u_regs.u_core.u_req_sync \
+	    $(SELFTEST_DIR)/bad_synchronizer.v
+	@tests/common/expect_fail.sh "FAIL rate_switch slow: [0-9]+ timing-check violations at flops outside the synchronizers" \
+	    $(SELFTEST_DIR)/synchronizer_slow.log \
+	    $(MAKE) --no-print-directory check-rate-switch-slow CHECKS_DIR=$(SELFTEST_DIR)/synchronizer \
+	    RATE_SWITCH_NETLIST=$(SELFTEST_DIR)/bad_synchronizer.v
+	@dir=$(SELFTEST_DIR)/synchronizer/rate_switch/slow; flop=u_regs.u_core.u_req_sync.u_stage2; \
+	listed=$$(awk '{ print $$1 }' $$dir/async_flops.txt); \
+	echo "$$listed" | grep -qxF u_regs.u_core.u_req_sync.u_stage1 \
+	    || { echo "FAIL selftest: the first stage of u_req_sync is not on the list $$dir/async_flops.txt"; exit 1; }; \
+	! echo "$$listed" | grep -qxF $$flop \
+	    || { echo "FAIL selftest: $$flop is still on the synchronizer list $$dir/async_flops.txt"; exit 1; }; \
+	count=$$(awk -F'\t' -v flop=$$flop 'NR > 1 { name = $$2; sub(/^[^.]*_tb\.dut\./, "", name); \
+	    sub(/^\\/, "", name); sub(/ +$$/, "", name); if (name == flop) count++ } END { print count + 0 }' \
+	    $$dir/timing_checks.tsv); \
+	[ "$$count" -gt 0 ] || { echo "FAIL selftest: no judged timing-check violation at $$flop, report $$dir/timing_checks.tsv"; exit 1; }; \
+	echo "PASS selftest: $$count judged timing-check violations at $$flop"
 	@$(CHECK_PYTHON) tests/scan_shift/scan_trace.py $(SCAN_SHIFT_NETLIST) $(SELFTEST_DIR)/trace > /dev/null
 	@for fault in sce sync; do \
 	    if [ $$fault = sce ]; then verdict="FAIL scan_shift unit: [0-9]+ faults"; \
