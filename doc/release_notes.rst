@@ -37,7 +37,10 @@ findings of its review.
 -----------
 
 Table 1 sets release 2.1 against 2.0. The figures of 2.1 come from run S14,
-the sign-off and the project's checks on the layout of run E3.
+the sign-off and the project's checks on the layout of run E3. The
+clean-checkout ``make signoff`` S15 of commit 7c0c632 rebuilt that layout byte
+for byte and gave the same figures, with SIGNOFF PASS in 33 checks, the record
+among them, and DRC with the extra rules clean.
 
 .. table:: Table 1. Release 2.1 against 2.0
 

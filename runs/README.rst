@@ -47,6 +47,10 @@ its cause and fix, is in the file named in the last column.
    E2     11c44e4    ECO, routed     +0.431    0.000     +0.032    0          0     783,536      ``e2_clear_on_read_eco.rst``
    E3     e50013b    ECO, routed     +0.431    0.000     +0.032    0          0     783,536      ``e2_clear_on_read_eco.rst``
    S14    a70123f    sign-off, 2.1   +0.629    0.000     +0.057    0          0     783,536      ``s14_clear_on_read_signoff.rst``
+   S15    7c0c632    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s15_make_signoff_four.rst``
+   S15    7c0c632    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s15_make_signoff_four.rst``
+   S15    7c0c632    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s15_make_signoff_four.rst``
+   S15    7c0c632    sign-off, 2.1   +0.629    0.000     +0.057    0          0     783,536      ``s15_make_signoff_four.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
