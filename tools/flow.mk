@@ -104,7 +104,7 @@ regions: $(PLACE_DEF)
 cts: $(CTS_DEF)
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DEF) FORCE
-	$(call stamp,$@,$(PLACE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/cts.tcl $(CLOCK_PLACES),$(LAYPNR_ID))
+	$(call stamp,$@,$(PLACE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/cts.tcl $(if $(CLOCK_PLACES),flow/port_nets.tcl $(CLOCK_PLACES)),$(LAYPNR_ID))
 
 $(CTS_DEF): $(BUILD)/cts/inputs.sha
 	$(call run,$(BUILD)/cts/cts.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/cts.tcl)
@@ -113,7 +113,7 @@ $(CTS_DEF): $(BUILD)/cts/inputs.sha
 route: $(ROUTE_DEF)
 
 $(BUILD)/route/inputs.sha: $(CTS_DEF) FORCE
-	$(call stamp,$@,$(CTS_DEF) $(SDC_FILES) $(FLOW_LIB) flow/route.tcl,$(LAYPNR_ID))
+	$(call stamp,$@,$(CTS_DEF) $(SDC_FILES) $(FLOW_LIB) flow/route.tcl $(if $(CLOCK_PLACES),flow/port_nets.tcl $(CLOCK_PLACES)),$(LAYPNR_ID))
 
 $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 	$(call run,$(BUILD)/route/route.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/route.tcl)
@@ -124,7 +124,7 @@ $(ROUTE_DEF): $(BUILD)/route/inputs.sha
 eco: $(FINAL_DEF)
 
 $(BUILD)/final/inputs.sha: $(ROUTE_DEF) FORCE
-	$(call stamp,$@,$(ROUTE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl flow/balance_switch.tcl tests/common/write_sdf.tcl tests/common/corner_libs.tcl,$(LAYPNR_ID))
+	$(call stamp,$@,$(ROUTE_DEF) $(SDC_FILES) $(FLOW_LIB) flow/eco.tcl flow/balance_switch.tcl tests/common/write_sdf.tcl tests/common/corner_libs.tcl $(if $(CLOCK_PLACES),flow/port_nets.tcl $(CLOCK_PLACES)),$(LAYPNR_ID))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	$(call run,$(BUILD)/final/eco.log,env $(LAYOUT_ENV) $(LAYOUT_TOOL) flow/eco.tcl)

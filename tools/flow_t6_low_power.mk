@@ -24,7 +24,7 @@ LP_MAKE      = $(MAKE) --no-print-directory $(LP_HOLD) BUILD=$(LP_DIR) DESIGN=$(
 .PHONY: low-power-src low-power-synth low-power-place low-power-cts low-power-route low-power low-power-views \
         low-power-views-commit low-power-picture low-power-early low-power-ci-flow low-power-ci-equiv \
         low-power-signoff low-power-checks low-power-drc-extra low-power-check-power low-power-check-lef \
-        low-power-spare-list low-power-check-scan-shift-unit
+        low-power-spare-list low-power-check-scan-shift-unit low-power-check-port-wires check-port-wires-selftest
 
 # ==================================================================
 # Patched sources
@@ -96,11 +96,30 @@ low-power-spare-list: low-power
 # ==================================================================
 
 # Integration swaps 2.2 in for 2.1, so its committed abstract must equal 2.1's, and sign-off's
-# rebuilt check holds the committed one to the one built. A difference in the pins' antenna
-# figures alone is reported as open while signoff/pending lists it.
+# rebuilt check holds the committed one to the one built. Any difference fails, the pins' antenna
+# figures included, which follow the cells and wires of the pins' nets (flow/port_nets.tcl).
 low-power-check-lef:
-	python3 tests/views/compare_lef.py views/t6_clear_on_read/$(T6_DESIGN).lef views/t6_low_power/$(T6_DESIGN).lef \
-	    signoff/pending low_power_lef
+	python3 tests/views/compare_lef.py views/t6_clear_on_read/$(T6_DESIGN).lef views/t6_low_power/$(T6_DESIGN).lef
+
+# The pins' nets keep 2.1's cells and wires (flow/port_nets.tcl). The router holds those wires as
+# fixed shapes and does not judge them against the new layout's cells, so their Metal1 shapes are
+# measured against every cell of the 2.2 layout. The selftest shows a pass on the reference itself
+# and a short where another cell stands under a wire.
+LP_PORT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+PORT_WIRES_CASES = tests/cases/port_wires
+
+low-power-check-port-wires:
+	python3 tests/views/port_wires.py $(CLEAR_DEF) $(LP_DEF) $(LP_PORT_LEFS)
+
+check-port-wires-selftest:
+	@python3 tests/views/port_wires.py $(PORT_WIRES_CASES)/reference.def $(PORT_WIRES_CASES)/reference.def $(LP_PORT_LEFS) \
+	    || { echo "FAIL port-wires selftest: the reference fails against itself"; exit 1; }
+	@python3 tests/views/port_wires.py $(PORT_WIRES_CASES)/reference.def $(PORT_WIRES_CASES)/layout_moved.def $(LP_PORT_LEFS); \
+	    status=$$?; [ $$status -eq 1 ] || { echo "FAIL port-wires selftest: a cell under a held wire gave exit $$status, not 1"; exit 1; }
+	@echo "PASS port-wires selftest: the reference passes, a cell under a held wire fails"
 
 # ==================================================================
 # Power against release 2.1
@@ -143,6 +162,8 @@ low-power-checks: low-power-src
 	done; \
 	$(MAKE) --no-print-directory low-power-check-power || { status=1; echo "low-power: low-power-check-power failed"; }; \
 	$(MAKE) --no-print-directory check-cycle-compare || { status=1; echo "low-power: check-cycle-compare failed"; }; \
+	$(MAKE) --no-print-directory low-power-check-port-wires || { status=1; echo "low-power: low-power-check-port-wires failed"; }; \
+	$(MAKE) --no-print-directory low-power-check-lef || { status=1; echo "low-power: low-power-check-lef failed"; }; \
 	exit $$status
 
 # Shift with unit delays on the final netlist, which the planted test-enable fault breaks
