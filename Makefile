@@ -141,6 +141,7 @@ ci:
 	    -- \
 	    "low-power-design=signoff run signoff/$(T6_DESIGN)_low_power.toml --only lock,design,bench --out $(BUILD)/ci/signoff_low_power" \
 	    "low-power-lef=$(MAKE) --no-print-directory low-power-check-lef" \
+	    "port-wires-selftest=$(MAKE) --no-print-directory check-port-wires-selftest" \
 	    "cycle-compare=$(MAKE) --no-print-directory $(CI_SOURCES) check-cycle-compare" \
 	    "low-power-flow=$(MAKE) --no-print-directory $(CI_SOURCES) low-power-ci-flow" \
 	    "low-power-equiv=$(MAKE) --no-print-directory $(CI_SOURCES) low-power-ci-equiv" \

@@ -298,6 +298,9 @@ proc balance_groups {} {
     set sized_buffers [expr {[lsearch -exact $balance_buffers $design] >= 0}]
     set groups {}
     dict for {name role} $cells {
+        if {[balance_keeps_pins] && [balance_on_pin_net [$block findInst $name]]} {
+            continue
+        }
         set master [[[$block findInst $name] getMaster] getName]
         set buffer [expr {$sized_buffers && $role eq "path" && [string match sg13g2_buf_* $master]}]
         if {![string match sg13g2_nand2_* $master] && !$buffer} {
@@ -322,6 +325,22 @@ proc balance_groups {} {
         }
     }
     return $groups
+}
+
+# A layout that keeps a predecessor's pin nets (FLOW_CLOCK_PLACES) leaves their cells as they are,
+# since their gates set the pins' antenna figures in the abstract.
+proc balance_keeps_pins {} {
+    return [expr {[info exists ::env(FLOW_CLOCK_PLACES)] && $::env(FLOW_CLOCK_PLACES) ne ""}]
+}
+
+proc balance_on_pin_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc balance_swap {name} {

@@ -102,6 +102,9 @@ proc place_root {names leaves} {
 # that drive them from the clock pins. The rate switch's shortest pulse rests on these cells and
 # their wires, which a new tree and routing would otherwise change.
 set reference_def [expr {[info exists ::env(FLOW_CLOCK_PLACES)] ? $::env(FLOW_CLOCK_PLACES) : ""}]
+if {$reference_def ne ""} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+}
 set root_pattern  {^u_clocking\.(u_core_switch|u_[a-z]+_test_mux|u_gate_[a-z]+)\.}
 
 # Places of the named cells in a DEF as {name {master x y orient}}
@@ -177,7 +180,7 @@ proc take_places {places names} {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
     }
-    puts "cts: [llength $names] clock root cells at their places in $::reference_def"
+    puts "cts: [llength $names] cells at their places in $::reference_def"
 }
 
 if {$reference_def eq ""} {
@@ -278,7 +281,7 @@ if {$reference_def eq ""} {
         }
     }
     set drivers [root_drivers $root_pattern {A B CLK}]
-    set places  [reference_places $reference_def "$root_pattern|^([join $drivers |])\$"]
+    set places  [reference_places $reference_def .]
     take_places $places [concat $roots $drivers]
 }
 
@@ -329,16 +332,15 @@ detailed_placement
 
 # The tree's buffers between the clock pins and the switch and test-mux gates join the roots where
 # the reference layout has a buffer of the same name. The trees of the switch flops are new, since
-# their depth follows the insertion delay of the whole core.
+# their depth follows the insertion delay of the whole core. The pins' nets are then rebuilt as
+# in the reference, with their cells held, ahead of every repair.
 if {$reference_def ne ""} {
     set drivers [names_not_in [root_drivers $root_pattern {A B}] [concat $roots $drivers]]
-    set places  [reference_places $reference_def "^([join $drivers |])\$"]
     set twins   [lmap name $drivers {expr {[dict exists $places $name] ? $name : [continue]}}]
     puts "cts: tree buffers ahead of the roots without a twin: [names_not_in $drivers $twins]"
-    if {[llength $twins]} {
-        take_places $places $twins
-        detailed_placement
-    }
+    take_places $places $twins
+    rebuild_port_nets [reference_port_nets $reference_def] $places
+    detailed_placement
 }
 foreach mode $modes {
     set_mode $mode

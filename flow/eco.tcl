@@ -16,6 +16,15 @@ read_modes {slow fast} 1
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 set block [ord::get_db_block]
+
+# A later implementation of a released layout keeps the nets of its pins as they are there
+# (route.tcl): they are held as special nets while the router works.
+set port_reference {}
+if {[info exists ::env(FLOW_CLOCK_PLACES)] && $::env(FLOW_CLOCK_PLACES) ne ""} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+    set port_reference [reference_port_nets $::env(FLOW_CLOCK_PLACES)]
+}
+
 set scenes {}
 foreach mode $modes {
     foreach corner {slow fast} {
@@ -80,6 +89,10 @@ proc cell_states {} {
 }
 
 proc eco_begin {} {
+    global port_reference
+    if {[dict size $port_reference]} {
+        hold_port_nets $port_reference
+    }
     remove_fillers
     global_route -start_incremental
     return [cell_states]
@@ -89,7 +102,7 @@ proc eco_begin {} {
 # of a changed or moved cell is routed again. Cells named in STAY keep their place instead, and
 # their neighbours make room. Returns the number of nets routed again.
 proc eco_finish {before {stay {}}} {
-    global block out_dir final_spef
+    global block out_dir final_spef port_reference
     set after [cell_states]
     set held {}
     foreach inst [$block getInsts] {
@@ -135,6 +148,9 @@ proc eco_finish {before {stay {}}} {
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out_dir/eco_drc.rpt
+    if {[dict size $port_reference]} {
+        release_port_nets $port_reference
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
@@ -202,6 +218,9 @@ for {set round 1} {$round <= 8 && [balance_off $measure] > 0} {incr round} {
     set changed [balance_search $measure $visited]
     if {![llength $changed]} {
         global_route -end_incremental
+        if {[dict size $port_reference]} {
+            release_port_nets $port_reference
+        }
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         lappend summary "balance round $round: no configuration left"

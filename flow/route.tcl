@@ -15,6 +15,16 @@ read_modes {slow fast} 1
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# A later implementation of a released layout keeps the nets of its pins as they are there, with
+# their cells (cts.tcl) and wires. The routers route around them while they are held as special
+# nets with those wires as special wiring, and leave them alone.
+set port_reference {}
+if {[info exists ::env(FLOW_CLOCK_PLACES)] && $::env(FLOW_CLOCK_PLACES) ne ""} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+    set port_reference [reference_port_nets $::env(FLOW_CLOCK_PLACES)]
+    hold_port_nets $port_reference
+}
+
 # ==================================================================
 # Global routing
 # ==================================================================
@@ -67,11 +77,24 @@ foreach mode $modes {
 # ==================================================================
 
 repair_antennas sg13g2_antennanp -ratio_margin 10
-check_placement
+
+# The legality check counts a held net's Metal1 wire over another cell as a fault, whether or not
+# their shapes meet, so it runs with the held nets released; tests/views/port_wires.py measures
+# those wires against the cells' shapes.
+if {[dict size $port_reference]} {
+    release_port_nets $port_reference
+    check_placement
+    hold_port_nets $port_reference
+} else {
+    check_placement
+}
 
 # The time limit ends a route that does not converge, with its violations left for the checks.
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
+if {[dict size $port_reference]} {
+    release_port_nets $port_reference
+}
 
 # ==================================================================
 # Fill and supplies
