@@ -1554,7 +1554,14 @@ the rate switch's shortest pulse rests on their places and wires (section
 must be no shorter than 2.1's, 4.069 ns at the slow corner and 4.068 ns at the
 fast corner. The target itself stays half a ``clk_a`` period, 4.069 ns at both
 corners, and 2.1's miss of 1 ps at the fast corner stays listed as open.
-Placement, the clock tree and routing are new.
+Placement, the clock tree and routing are new, except on the nets that join a
+pin. The antenna figures of a pin in the abstract follow the cells and wires
+on its net, so each of those 223 nets takes 2.1's cells, masters and places
+after the tree is built, and 2.1's wires, held as special wiring while the
+router works and released as routed wiring after it. The switch trim then
+leaves the buffer on the ``clk_a`` pin net as 2.1 has it. A check measures
+2.1's Metal1 wires on those nets against the new layout's cells, since the
+router does not judge held shapes against cells.
 
 The scan chains are stitched again by location, so the order of the flops on
 each chain and the flop that drives each ``scan_out`` pin change. The equal
