@@ -963,7 +963,8 @@ of release 2.1, and every functional output port carries the same value in
 every cycle for the same inputs, so section 10 holds for it except where this
 section says otherwise. Its design is in the Flamingo-DPD Specification,
 section 12. Unless a figure names another run, it comes from run S16, the
-sign-off of the 2.2 layout, and run R17, the project's checks on it.
+clean-checkout ``make signoff`` S17 of all five releases, with the sign-off and
+the project's checks of the 2.2 layout, and run R18, which built that layout.
 
 11.1 Views and layout
 ---------------------
@@ -973,18 +974,18 @@ sign-off of the 2.2 layout, and run R17, the project's checks on it.
 ``make low-power-views-commit`` copies the LEF, timing models and constraints
 into ``views/t6_low_power/``. The LEF macro, GDS top cell and netlists are
 named ``flamingo_dpd_t6`` as in 2.0 and 2.1. The die, pins, pin order, supply
-straps, SRAM places and obstructions are those of 2.1. The antenna figures of
-206 of the 227 pins differ from 2.1's, since they follow the new routing of
-each pin's net: a top level that checks antennas across the block's edge must
-read 2.2's LEF. Placement, clock tree and routing are new, so a top level takes
-2.2's timing models and parasitics, not 2.1's.
+straps, SRAM places and obstructions are those of 2.1, and the LEF equals
+2.1's byte for byte, antenna figures included: the nets of the 227 pins keep
+2.1's cells and wires (run R18). Placement, clock tree and routing of every
+other net are new, so a top level takes 2.2's timing models and parasitics,
+not 2.1's.
 
 11.2 Clocks and timing
 ----------------------
 
 Twenty-two register-group clock gates stand one level below the root gates,
 beside them at the core root. Table 21 gives the figures of the clock tree
-check. The core insertion delay rose by 0.40 ns with the second gate level and
+check. The core insertion delay rose by 0.44 ns with the second gate level and
 stays inside the derivative's budget of 2.65 ns and the cap of 2.7 ns.
 
 .. table:: Table 21. Core insertion delay and skew of release 2.2
@@ -992,15 +993,17 @@ stays inside the derivative's budget of 2.65 ns and the cap of 2.7 ns.
    ====== ======= =============== ========== ======
    Mode   Corner  Insertion (ns)  Skew (ns)  Run
    ====== ======= =============== ========== ======
-   A      slow    2.462           0.324      R17
-   B      slow    2.483           0.324      R17
-   A      fast    1.087           0.159      R17
-   B      fast    1.086           0.159      R17
+   A      slow    2.494           0.339      S17
+   B      slow    2.478           0.339      S17
+   A      fast    1.088           0.153      S17
+   B      fast    1.080           0.153      S17
    ====== ======= =============== ========== ======
 
-The shortest pulse at the core clock switch output is 4.069 ns at the slow and
-the fast corner, half a ``clk_a`` period, where 2.1 gives 4.068 ns at the fast
-corner.
+The shortest pulse at the core clock switch output is 4.068 ns at the slow
+corner and 4.069 ns at the fast corner, where 2.1 gives 4.069 and 4.068 ns:
+the buffer on the ``clk_a`` pin net stays as 2.1 has it, so that the pin's
+antenna figure is 2.1's, and the switch trim of the three switch gates left
+1 ps of rise-fall difference at the slow corner (run R18).
 
 11.3 Power
 ----------
@@ -1013,13 +1016,13 @@ typical corner with SDF delays, both releases in one run.
    ======================= ============ ============ ============
    Window                  2.1 (mW)     2.2 (mW)     2.2 / 2.1
    ======================= ============ ============ ============
-   Full load               52.003       41.739       80.3%
-   Idle, TDD receive slot  4.097        2.096        51.2%
+   Full load               52.003       41.968       80.7%
+   Idle, TDD receive slot  4.097        2.093        51.1%
    Idle / full load        7.9%         5.0%
    ======================= ============ ============ ============
 
 The sign-off's full-load figure with the SRAMs and zero-delay activity is
-55.24 mW against 2.1's 65.50 mW. The saving comes from flops that no
+55.27 mW against 2.1's 65.50 mW. The saving comes from flops that no
 longer see the clock while they hold their value. The coefficient array and
 the engine's multipliers keep their glitching, about 7 mW of the full load.
 
@@ -1036,9 +1039,10 @@ both corners.
 11.5 Known limitations
 ----------------------
 
-Those of section 9.8 hold for 2.2 except the switch pulse, which is met. The
-rate-switch check fails on timing checks behind a ``rst_core_n`` assertion,
-as on every release, at 11 flops and latches at the slow corner, one of them
-the new access gate's latch ``u_regs.u_core.u_gate_access.u_icg``. The 520
+Those of section 9.8 hold for 2.2, with the switch pulse 1 ps short at the
+slow corner instead of the fast one. The rate-switch check fails on timing
+checks behind a ``rst_core_n`` assertion, as on every release, 4 times at each
+corner, two of them at the fast corner at the new write gate's latch
+``u_regs.u_core.u_gate_write.u_icg``. The 520
 spare cells stand at the places of 2.0's, all unused, as
 ``doc/spare_cells_t6_low_power.rst`` lists them from the 2.2 layout.

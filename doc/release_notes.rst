@@ -12,9 +12,8 @@ Release 2.2 is a low-power implementation of release 2.1's
 ``flamingo_dpd_t6``. Function, block name, ports, registers, ``ID``
 (0x44504436), clocks, modes and constraints are those of 2.1, and every
 functional output port carries the same value in every cycle for the same
-inputs. The abstract has 2.1's size, pins, pin order and obstructions, so
-integration can take 2.2 in place of 2.1, but the antenna figures of 206 pins
-differ (section 1.4). Only power goes down: 22 register-group clock gates shut
+inputs. The abstract equals 2.1's, antenna figures included, so integration
+can take 2.2 in place of 2.1. Only power goes down: 22 register-group clock gates shut
 the clock of groups that hold their value, and full-load standard-cell power
 falls by a fifth (Integration Notes, section 11).
 
@@ -32,35 +31,38 @@ section 12.3). A hand-built multiplier that recoded the static coefficient
 was tried and dropped (run R16). Placement, clock tree and routing are new on
 2.1's floorplan, with the clock switch, test muxes, root gates and the buffers
 ahead of them at their 2.1 places and the new gates beside their roots. The
-switch trim ran again on the routed layout. The Design Review, section 6,
+nets of the 223 pins keep 2.1's cells and wires: the router routes around them
+while they are held as special nets, and a check measures their Metal1 wires
+against the new cells (run R18). The switch trim ran again on the routed
+layout, with the buffer on the ``clk_a`` pin net left as 2.1 has it. The Design Review, section 6,
 gives the findings of the plan's review.
 
 1.3 Figures
 -----------
 
-Table 1 sets release 2.2 against 2.1. The figures of 2.2 come from run S16,
-the sign-off of the 2.2 layout, and run R17, the project's checks on it. The
-power figures of both releases come from one run of ``make
-low-power-check-power``.
+Table 1 sets release 2.2 against 2.1. The figures of both come from run S17,
+the clean-checkout ``make signoff`` of all five releases, with the sign-off
+and the project's checks of each layout. The power figures of both releases
+come from one run of ``make low-power-check-power`` in it.
 
 .. table:: Table 1. Release 2.2 against 2.1
 
    ======================================= ================ ==================
    Figure                                  2.1              2.2
    ======================================= ================ ==================
-   Setup, ``mode_a``, slow / fast          +0.629 / +2.991  +0.578 / +3.031
-   Setup, ``mode_b``, slow / fast          +5.295 / +6.816  +5.354 / +6.856
-   Setup, ``shift``, slow / fast           +1.406 / +2.883  +0.830 / +2.610
-   Hold, worst mode, slow / fast           +0.221 / +0.057  +0.172 / +0.045
-   Insertion delay, A slow (ns)            2.058            2.462
-   Skew, A slow / fast (ns)                0.370 / 0.175    0.324 / 0.159
-   Full-load standard-cell power, SDF      52.003 mW        41.739 mW (80.3%)
-   Idle standard-cell power                4.097 mW (7.9%)  2.096 mW (5.0%)
-   Sign-off power with SRAMs (goal 59.28)  65.50 mW         55.24 mW
+   Setup, ``mode_a``, slow / fast          +0.629 / +2.991  +0.457 / +3.026
+   Setup, ``mode_b``, slow / fast          +5.295 / +6.816  +5.326 / +6.851
+   Setup, ``shift``, slow / fast           +1.406 / +2.883  +0.794 / +2.599
+   Hold, worst mode, slow / fast           +0.221 / +0.057  +0.165 / +0.058
+   Insertion delay, A slow (ns)            2.058            2.494
+   Skew, A slow / fast (ns)                0.370 / 0.175    0.339 / 0.153
+   Full-load standard-cell power, SDF      52.003 mW        41.968 mW (80.7%)
+   Idle standard-cell power                4.097 mW (7.9%)  2.093 mW (5.0%)
+   Sign-off power with SRAMs (goal 59.28)  65.50 mW         55.27 mW
    Static IR drop                          0.12%            0.12%
    Synthesized cells                       53,048           50,257
-   Standard-cell area                      783,536 um2      767,814 um2
-   Shortest switch output pulse (ns)       4.069 / 4.068    4.069 / 4.069
+   Standard-cell area                      783,536 um2      764,790 um2
+   Shortest switch output pulse (ns)       4.069 / 4.068    4.068 / 4.069
    ======================================= ================ ==================
 
 The hand-off views are built under ``build/t6_low_power/views`` and committed
@@ -70,12 +72,13 @@ the three corners and the stand-alone constraints.
 1.4 Limits
 ----------
 
-Release 2.2 is not signed off. Its switch pulse meets half a ``clk_a`` period
-at both corners, but the rate-switch check fails on timing checks behind a
-core reset's assertion, as on every release, now also at the new access gate's
-latch (Design Review, DR-E6 and DR-F1). Its abstract differs from 2.1's in the
-antenna figures of 206 pins, which follow the new routing of the pins' nets,
-after three attempts to keep them. Both stand in ``signoff/pending``. The scan
+Release 2.2 is not signed off. Its shortest switch pulse is 4.068 ns at the
+slow corner, 1 ps under 2.1's and under half a ``clk_a`` period, and 4.069 ns
+at the fast corner: with the ``clk_a`` pin's buffer kept for the abstract,
+three trims of the switch gates left 1 ps (run R18). The rate-switch check
+also fails on timing checks behind a core reset's assertion, as on every
+release, now also at the new write gate's latch (Design Review, DR-E6 and
+DR-F1). Both stand in ``signoff/pending``. The scan
 chains are stitched anew, so 2.1's scan patterns do not apply and the
 ``scan_out`` pins show other flops in the functional modes. The multipliers
 keep their glitching, about 2.9 mW in the coefficient array and 4.4 mW in the

@@ -55,6 +55,12 @@ its cause and fix, is in the file named in the last column.
    R16    b7cfa21    clock tree, 2.2 +0.117    0.000     +0.100    n/a        n/a   n/a          ``r16_low_power_gates_tree.rst``
    R17    b7cfa21    ECO, 2.2        +0.362    0.000     +0.042    0          0     n/a          ``r17_low_power_layout.rst``
    S16    ca2d26a    sign-off, 2.2   +0.578    0.000     +0.045    0          0     767,814      ``s16_low_power_signoff.rst``
+   R18    14e4ca7    ECO, 2.2        +0.259    0.000     +0.054    0          0     n/a          ``r18_low_power_pin_nets.rst``
+   S17    14e4ca7    make signoff    +0.612    0.000     +0.093    0          0     634,104      ``s17_make_signoff_five.rst``
+   S17    14e4ca7    ECO sign-off    +0.442    0.000     +0.093    0          0     636,105      ``s17_make_signoff_five.rst``
+   S17    14e4ca7    sign-off, 2.0   +0.629    0.000     +0.057    0          0     783,536      ``s17_make_signoff_five.rst``
+   S17    14e4ca7    sign-off, 2.1   +0.629    0.000     +0.057    0          0     783,536      ``s17_make_signoff_five.rst``
+   S17    14e4ca7    sign-off, 2.2   +0.457    0.000     +0.058    0          0     764,790      ``s17_make_signoff_five.rst``
    ====== ========== =============== ========= ========= ========= ========== ===== ============ ===================================
 
 Area is the standard-cell area (R1: the synthesis estimate at six terms,
@@ -63,8 +69,9 @@ the layout tool's own, as are R5's and those of the derivative's R10 to R12
 (R10 with ideal clocks, R11 trial E's at global route, R12 the routed
 layout's); S1, S2 and S5 are sign-off's, with extracted parasitics, as are
 E1's, of the clip ECO layout, those of S9 and S10, of both layouts (1.0, then
-1.1), S11's, of the derivative, and S16's, of release 2.2; R16's are the
-clock tree step's with placement parasitics and R17's the routed layout's. R10's area is the derivative's
+1.1), S11's, of the derivative, S16's, of release 2.2, and S17's, of all
+five layouts; R16's are the clock tree step's with placement parasitics and
+R17's and R18's the routed layout's. R10's area is the derivative's
 scan-inserted standard-cell area before placement, and S11's is sign-off's
 cell area with the spare cells. Overflow at placement is the
 placer's final density overflow; global-route overflow is given from the first
